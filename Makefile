@@ -88,8 +88,9 @@ chan-abstract: chan-cts
 	DPM_VIEW=1 $(CHAN_FLOW) do-generate_abstract ABSTRACT_SOURCE=4_cts CORNERS=fast
 	DPM_VIEW=1 $(CHAN_FLOW) do-generate_abstract ABSTRACT_SOURCE=4_cts CORNERS=typ
 	mkdir -p $(CHAN_WORK)/abstract
-	cp $(CHAN_RESULT)/dpm_chan.lef $(CHAN_RESULT)/dpm_chan_slow.lib $(CHAN_RESULT)/dpm_chan_fast.lib \
-	  $(CHAN_RESULT)/dpm_chan_typ.lib $(CHAN_WORK)/abstract/
+	cp $(CHAN_RESULT)/dpm_chan_slow.lib $(CHAN_RESULT)/dpm_chan_fast.lib $(CHAN_RESULT)/dpm_chan_typ.lib \
+	  $(CHAN_WORK)/abstract/
+	flow/scripts/add_gate_area.sh $(CHAN_RESULT)/dpm_chan.lef $(CHAN_WORK)/abstract/dpm_chan.lef
 
 # ------------------------------------------------------------------
 # Top level dpm

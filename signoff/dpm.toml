@@ -7,10 +7,15 @@ include  = "signoff/dpm.limits.toml"
 design   = "design.json"
 patience = 4
 
+# A stage's database can be judged while working: -D stage=4_1_cts
+[vars]
+results = "build/dpm/results/sky130hd/dpm/base"
+stage   = "6_final"
+
 [files]
-synth = "build/dpm/results/sky130hd/dpm/base/1_2_yosys.v"
-odb   = "build/dpm/results/sky130hd/dpm/base/6_final.odb"
-gds   = "build/dpm/results/sky130hd/dpm/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb   = "$results/$stage.odb"
+gds   = "$results/6_final.gds"
 
 # ------------------------------------------------------------------
 # Macros
@@ -60,3 +65,60 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after global placement"
+
+# ------------------------------------------------------------------
+# Netlist structure
+# ------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]",
+          "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]",
+          "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]",
+          "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]",
+          "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]",
+          "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]",
+          "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register field is wider than 4 bits, so write data above bit 3 is ignored"
+
+[[allow]]
+what   = "constant_output"
+names  = ["seq0_part_lba[47]", "seq1_part_lba[47]"]
+reason = "each actuator holds half of the 48-bit host LBA space, so bit 47 of an actuator LBA is always 0"
+
+# ------------------------------------------------------------------
+# Clock-domain crossings of the APB bridge
+# ------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.bridge_req", "u_regs.bridge_ack", "u_regs.core_half_reset"]
+reason = "request and acknowledge toggles of the bridge handshake, and the core half's reset state that holds the APB half closed"
+
+[[crossing]]
+scheme = "reset"
+from   = ["apb_presetn"]
+to     = ["u_regs.u_apb_reset_sync.stage1_q"]
+reason = "the APB reset clears the core half through its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_apb.u_core_rst_sync.stage1_q", "u_apb.u_core_rst_sync.stage2_q"]
+reason = "the core reset clears the APB half through its own synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.bridge_addr", "u_apb.bridge_wdata", "u_apb.bridge_write"]
+reason = "held from the request toggle until the acknowledge returns; the core half reads them after its synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.bridge_rdata"]
+reason = "held from the acknowledge toggle; the APB half loads prdata after its synchronised acknowledge"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_apb.ready"]
+to     = ["scan_out"]
+reason = "the last register of scan chain 15, which shifts on apb_pclk; scan_out is read in shift mode only"

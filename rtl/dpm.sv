@@ -232,8 +232,9 @@ module dpm #(
   assign seq0_part_valid = seq_part_valid[0];
   assign seq1_part_valid = seq_part_valid[1];
   assign seq_part_ready  = {seq1_part_ready, seq0_part_ready};
-  assign seq0_part_write = part_write[0];
-  assign seq1_part_write = part_write[1];
+  // Low while no part is offered, so that the ports are known from reset
+  assign seq0_part_write = part_write[0] & seq_part_valid[0];
+  assign seq1_part_write = part_write[1] & seq_part_valid[1];
   assign seq0_part_lba   = part_lba[0];
   assign seq1_part_lba   = part_lba[1];
   assign seq0_part_count = part_count[0];

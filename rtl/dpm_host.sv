@@ -88,6 +88,7 @@ module dpm_host #(
       .part_tag         (part_tag[lane]),
       .part_sector      (part_sector[lane]),
       .write_room       (write_room[lane]),
+      .write_offer      (host_wr_valid),
       .write_push       (write_push[lane]),
       .write_data       (host_wr_data),
       .lane_req_valid   (lane_req_valid[lane]),

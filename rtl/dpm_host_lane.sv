@@ -20,6 +20,7 @@ module dpm_host_lane #(
   input  logic [15:0]           part_sector,
 
   output logic                  write_room,
+  input  logic                  write_offer,
   input  logic                  write_push,
   input  logic [63:0]           write_data,
 
@@ -121,9 +122,11 @@ module dpm_host_lane #(
   // Clock gate
   // ------------------------------------------------------------------
 
-  // A request or a done pulse can outlive the last queued part
+  // A request or a done pulse can outlive the last queued part. Write data
+  // enable the clock as soon as the host offers them: the accepted push
+  // comes too late from the north edge for the gate's early edge.
   assign clock_enable = part_push
-                      | write_push
+                      | write_offer
                       | (part_head != part_tail)
                       | lane_req_valid
                       | write_done

@@ -120,7 +120,6 @@ module dpm_host_out #(
       host_rd_data   <= skid_data;
       host_rd_tag    <= skid_tag;
       host_rd_sector <= skid_sector;
-      host_rd_last   <= skid_last;
       out_end        <= skid_end;
       out_entry      <= skid_entry;
       out_lane       <= skid_lane;
@@ -128,10 +127,20 @@ module dpm_host_out #(
       host_rd_data   <= beat_data[pick];
       host_rd_tag    <= beat_tag[pick];
       host_rd_sector <= beat_sector[pick];
-      host_rd_last   <= beat_last[pick];
       out_end        <= beat_end[pick];
       out_entry      <= beat_entry[pick];
       out_lane       <= pick;
+    end
+  end
+
+  // The last flag is reset so that the port is known before the first beat
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      host_rd_last <= 1'b0;
+    end else if (from_skid) begin
+      host_rd_last <= skid_last;
+    end else if (to_output) begin
+      host_rd_last <= beat_last[pick];
     end
   end
 

@@ -292,7 +292,16 @@ module dpm_track #(
 
   always_ff @(posedge gclk) begin
     if (cpl_load) begin
-      cpl_tag_q    <= entry_tag[head_q[INDEX_BITS-1:0]];
+      cpl_tag_q <= entry_tag[head_q[INDEX_BITS-1:0]];
+    end
+  end
+
+  // Status is reset so that the error bits are known before the first
+  // completion
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      cpl_status_q <= '0;
+    end else if (cpl_load) begin
       cpl_status_q <= entry_status[head_q[INDEX_BITS-1:0]];
     end
   end

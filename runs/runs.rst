@@ -22,13 +22,16 @@ R005  dpm_chan                    GDS, full sign-off    +0.30     0          +0.
 R006  dpm_chan                    route, stopped        --        --         --         --        3,607  --
 R007  dpm_chan                    route, stopped        --        --         --         --        3,901  --
 R008  dpm_chan                    GDS, full sign-off    +0.23     0          +0.17      0         0      100,460
+R009  dpm_chan                    GDS, SIGNOFF PASS     +0.24     0          +0.16      0         0      100,320
 ====  ==========================  ====================  ========  =========  =========  ========  =====  ===========
 
 A dash means the stage that gives the figure was not reached. R004's partition
 row is measured after the post-tree repair with flow/scripts/report_paths.tcl
 (0.00 means no violation); its top global-route row uses the stock trial tree.
 R005's figures are the sign-off run's, with extracted parasitics at every corner;
-its DRC count is the router's and the kit deck's, both zero. R006 and R007 were stopped after the third routing pass, too early (R006 says
+its DRC count is the router's and the kit deck's, both zero, as are R008's and
+R009's. R009's setup and hold are sign-off's too (setup at ss_100C_1v60, hold at
+ff_n40C_1v95), and its area is the flow's final report. R006 and R007 were stopped after the third routing pass, too early (R006 says
 why). R003's partition
 figures after its tree are the flow's report from before its post-tree repair
 (the repair did not exist yet); R003 explains them.

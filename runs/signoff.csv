@@ -12,14 +12,15 @@ dpm_chan,bench_load_start_ns,15900.8
 dpm_chan,bench_selftest_boundary_offset,5
 dpm_chan,bench_selftest_cycles,7174
 dpm_chan,bench_track_depth,16
-dpm_chan,cell_area_um2,97827.6
+dpm_chan,cell_area_um2,97687.4
 dpm_chan,core_area_um2,161924
 dpm_chan,die_area_um2,169475
 dpm_chan,excepted_endpoints,0
 dpm_chan,exceptions,2
-dpm_chan,hold_slack_ns,0.174935
+dpm_chan,hold_slack_ns,0.1606
 dpm_chan,period_ns,13.333
-dpm_chan,setup_slack_ns,0.262571
+dpm_chan,power_mw,6.32016
+dpm_chan,setup_slack_ns,0.244395
 dpm_chan,synth_cells,8518
 dpm_chan,timed_endpoints,10104
-dpm_chan,wire_length_um,327327
+dpm_chan,wire_length_um,327890

@@ -619,61 +619,78 @@ queue entries, configuration) are written as enable flops, and synthesis turns
 them into entry-level gates behind the unit gate. The following table lists the
 unit-level gates.
 
-==========================  ===========  ==============================================
-Gate                        Placed       Covers
-==========================  ===========  ==============================================
-Bank 0 to 7 (8 gates)       Clock root   SRAM clock and bank registers
-Host lane 0 and 1           Clock root   Each lane's registers and buffers
-Host port                   Clock root   Order queue, beat output and events
-Tracker                     Clock root   Entries, event stage, completion register
-Splitter                    Clock root   Command, cut state, part and order queues
-Crossbar                    Clock root   Lane read registers
-Arbiter                     Clock root   Round-robin pointers
-Self-test                   Clock root   Sequencer and pattern registers
-Register file               Clock root   CTRL, BAND, bridge core half
-Partition (3 gates)         Inside       Inbound, ring and outbound sides of dpm_chan
-APB slave                   APB root     Bridge APB half and RESET_STATUS, enabled on PSEL
-==========================  ===========  ==============================================
+==========================  =============  ==============================================
+Gate                        Placed         Covers
+==========================  =============  ==============================================
+Bank 0 to 7 (8 gates)       Halfway        SRAM clock and bank registers
+Host lane 0 and 1           Halfway        Each lane's registers and buffers
+Host port                   Halfway        Order queue, beat output and events
+Tracker                     Halfway        Entries, event stage, completion register
+Splitter                    Halfway        Command, cut state, part and order queues
+Crossbar                    Halfway        Lane read registers
+Arbiter                     Halfway        Round-robin pointers
+Self-test                   Halfway        Sequencer and pattern registers
+Register file               Halfway        CTRL, BAND, bridge core half
+Partition (3 gates)         Inside         Inbound, ring and outbound sides of dpm_chan
+APB slave                   APB root       Bridge APB half and RESET_STATUS, enabled on PSEL
+==========================  =============  ==============================================
 
-The root-level gates sit beside the clock root, so the long branches to the
-banks and lanes carry no clock while idle. A root-level gate sees the clock
-about 1 ns before the leaf registers (estimate), and its enable is timed against
-that early edge. The partition gets no gate at the top, so its clock path
-carries no extra gate and its gated share counts at its own level.
+Each top-level gate is placed halfway between the clock root and the centre of
+its registers, so the half of each long branch behind the gate carries no clock
+while it is off. At the root itself the enables were too far from their gates:
+the host lanes' enables came from the north edge and missed the gates' early
+edge. A gate sees the clock about 1.2 ns before its registers, and its enable is
+timed against that early edge. For that reason a host lane's enable takes the
+host's write offer (host_wr_valid) rather than the accepted push, which is a
+superset and loses no update. The partition gets no gate at the top, so its
+clock path carries no extra gate and its gated share counts at its own level.
 
 8.7 Clock tree
 --------------
 
 The clock insertion delay is at most 3.5 ns at ss_100C_1v60, measured flat from
 clk to every register and macro clock pin, partitions included. The clock enters
-on the south edge over channel c3'. The root sits at the center of the central
-band, and the trunk is built by script with strong clock buffers on met4 and
-met5. The farthest sinks are the partitions' flops, about 2.2 mm of wire from the
-pin, so the delay is budgeted by segment as in the following table.
+on the south edge below the central band. One clkbuf_16 at the pin drives a
+single 1 mm stage up to the root at the centre of the band, midway between the
+partitions' clock pins. At the root two inverters (clkinv_16) drive a branch
+each along the band to a second inverter beside each partition's clock pin, and
+one buffer for each quadrant feeds the top-level gates. The scripts are
+flow/dpm/clock_trunk.tcl, ahead of the tree builder, which then builds only the
+leaf clusters below the gates, and flow/dpm/clock_balance.tcl after it. The
+budget by segment is given in the following table, with the figures of run R010
+(placement parasitics).
 
-=====================================  ======  ====================================
-Segment                                Budget  Length (estimate)
-=====================================  ======  ====================================
-clk pin to root                        0.7 ns  about 1.8 mm, over c3' to the band center
-Root to a partition's clock pin        0.9 ns  about 1.3 mm along the band
-Inside the partition                   1.3 ns  Gate at the clock pin and local tree
-Margin                                 0.6 ns
-Total                                  3.5 ns
-=====================================  ======  ====================================
+=====================================  ======  ========  ==================================
+Segment                                Budget  R010      Path
+=====================================  ======  ========  ==================================
+clk port to root                       0.9 ns  0.82 ns   pin buffer and 1 mm of trunk
+Root to a partition's clock pin        0.9 ns  0.90 ns   two inverters, 1.2 mm along the band
+Inside the partition                   1.4 ns  1.42 ns   port buffer, gate, inverter, trunk, leaf
+Margin                                 0.3 ns  0.36 ns
+Total                                  3.5 ns  3.14 ns   latest partition register
+=====================================  ======  ========  ==================================
 
-The partition's clock pin faces the die center. The top-level tree is balanced
-to the partition's internal insertion (1.3 ns, from its Liberty), so the top's
-sinks also arrive near 2.9 ns and the port registers of both levels lie within
-0.5 ns of their mean. A trial tree on the first placed design checks the budget.
+The partition's share grew from 1.3 ns to 1.4 ns when its clock port got a
+buffer (run R009), and the inverter pair on each branch, which replaced two
+buffers, took 0.5 ns off the segment after the root. Below the root each gate
+gets an inverter and trunk buffers that feed the builder's leaf clusters through
+inverters sized by their load, as inside the partition. The top-level registers
+are then balanced to the partition registers' mean arrival (the partition pin's
+arrival plus the mean of the view's minimum and maximum clock tree path), first
+by a buffer stage ahead of all gates and then by small delay buffers ahead of
+single gates. An SRAM's clock pin that arrives early against its bank's
+registers gets delay buffers in the same way. In R010 the top-level registers
+arrive between 2.93 and 3.28 ns and the partitions' between 2.97 and 3.14 ns.
 
-Inside the partition the three clock gates sit beside the clock pin, which drives
-them directly. Each gate drives one inverter and a column of trunk buffers, one
-for about 0.13 pF of leaf input, and each trunk feeds the leaf clusters of up to
-40 registers that the tree builder forms, through a leaf inverter sized by its
-load (flow/dpm_chan/clock.tcl). The tree builder on its own had moved each gate
-to the middle of its registers and added two buffer levels above it, which gave
-1.61 to 2.34 ns; the built structure gives 1.00 to 1.28 ns with 0.28 ns of skew
-at ss_100C_1v60 (runs records R004 and R006).
+Inside the partition the three clock gates sit beside the clock pin, fed by one
+clkbuf_16 at the pin. Each gate drives one inverter and a column of trunk
+buffers, one for about 0.13 pF of leaf input, and each trunk feeds the leaf
+clusters of up to 40 registers that the tree builder forms, through a leaf
+inverter sized by its load (flow/dpm_chan/clock.tcl and
+flow/scripts/gate_tree.tcl). The tree builder on its own had moved each gate to
+the middle of its registers and added two buffer levels above it, which gave
+1.61 to 2.34 ns; the built structure gives 1.25 to 1.42 ns at ss_100C_1v60 with
+the port buffer (runs records R004, R006 and R009).
 
 9 Timing
 ========

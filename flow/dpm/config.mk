@@ -43,3 +43,15 @@ export MAX_ROUTING_LAYER      = met5
 # ------------------------------------------------------------------
 
 export PLACE_DENSITY = 0.55
+
+# ------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------
+
+# Trunk, root and gates are placed ahead of the tree builder, which builds
+# only the leaf trees below the gates (clock_trunk.tcl); the partition
+# branches, SRAM clock pins and gates are then balanced (clock_balance.tcl)
+export CTS_CLUSTER_SIZE     = 40
+export CTS_CLUSTER_DIAMETER = 120
+export PRE_CTS_TCL          = $(PROJECT_ROOT)/flow/dpm/clock_trunk.tcl
+export POST_CTS_TCL         = $(PROJECT_ROOT)/flow/dpm/clock_balance.tcl

@@ -15,6 +15,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(THREADS
 CHAN_WORK   = $(ROOT)/build/dpm_chan
 CHAN_FLOW   = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/dpm_chan/config.mk WORK_HOME=$(CHAN_WORK)
 CHAN_RESULT = $(CHAN_WORK)/results/sky130hd/dpm_chan/base
+SC_LIB      = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 
 TOP_WORK    = $(ROOT)/build/dpm
 TOP_FLOW    = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/dpm/config.mk WORK_HOME=$(TOP_WORK)
@@ -22,7 +23,7 @@ TOP_RESULT  = $(TOP_WORK)/results/sky130hd/dpm/base
 
 .PHONY: all test bench model-test early floorplan-check gated-check model platform \
         chan-place chan-cts chan-abstract chan-finish top-synth top-floorplan top-place place \
-        top-cts top-route top-finish channel-check \
+        top-cts top-route top-finish channel-check signoff \
         floorplan-check clean
 
 all: place
@@ -80,17 +81,34 @@ chan-place: platform
 chan-cts: chan-place
 	$(CHAN_FLOW) cts
 
-# Views from the partition with its clock tree, so that the top sees its
-# real insertion delay; one corner a session, so that the fast view keeps
-# its own delays
+# Timing views and abstract of the partition for the top (write_views.tcl).
+# CI places the top early, against the partition with its clock tree and
+# placement parasitics; sign-off builds the top against the routed
+# partition with VIEW_SOURCE=6_final.
+VIEW_SOURCE ?= 4_cts
+VIEW_SPEF    = $(if $(filter 6_final,$(VIEW_SOURCE)),$(CHAN_RESULT)/6_final.spef,none)
+
+ifeq ($(VIEW_SOURCE),6_final)
+chan-abstract: chan-finish
+else
 chan-abstract: chan-cts
-	DPM_VIEW=1 $(CHAN_FLOW) do-generate_abstract ABSTRACT_SOURCE=4_cts CORNERS=slow
-	DPM_VIEW=1 $(CHAN_FLOW) do-generate_abstract ABSTRACT_SOURCE=4_cts CORNERS=fast
-	DPM_VIEW=1 $(CHAN_FLOW) do-generate_abstract ABSTRACT_SOURCE=4_cts CORNERS=typ
+endif
 	mkdir -p $(CHAN_WORK)/abstract
-	cp $(CHAN_RESULT)/dpm_chan_slow.lib $(CHAN_RESULT)/dpm_chan_fast.lib $(CHAN_RESULT)/dpm_chan_typ.lib \
-	  $(CHAN_WORK)/abstract/
-	flow/scripts/add_gate_area.sh $(CHAN_RESULT)/dpm_chan.lef $(CHAN_WORK)/abstract/dpm_chan.lef
+	for corner in slow fast typ; do \
+	  case $$corner in \
+	    slow) lib=$(SC_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib ;; \
+	    fast) lib=$(SC_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib ;; \
+	    typ)  lib=$(SC_LIB)/sky130_fd_sc_hd__tt_025C_1v80.lib ;; \
+	  esac; \
+	  ODB=$(CHAN_RESULT)/$(VIEW_SOURCE).odb SPEF=$(VIEW_SPEF) SDC=constraints/dpm_chan.sdc LIB=$$lib \
+	    CORNER=$$corner OUT=$(CHAN_WORK)/abstract FLOW_HOME=$(FLOW_HOME) \
+	    openroad -no_init -exit flow/scripts/write_views.tcl > $(CHAN_WORK)/abstract/$$corner.log 2>&1 \
+	    || { tail -20 $(CHAN_WORK)/abstract/$$corner.log; exit 1; }; \
+	done
+	flow/scripts/add_gate_area.sh $(CHAN_WORK)/abstract/dpm_chan.lef $(CHAN_WORK)/abstract/dpm_chan.lef
+
+chan-finish: chan-cts
+	$(CHAN_FLOW) route finish
 
 # ------------------------------------------------------------------
 # Top level dpm
@@ -123,8 +141,25 @@ top-finish: top-route
 	$(TOP_FLOW) do-finish
 	$(TOP_FLOW) finish
 
-chan-finish: chan-abstract
-	$(CHAN_FLOW) route finish
+# ------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------
+
+# Both levels to GDS, the sign-off command on each, then the project's own
+# checks of what the command does not measure. A level's verdict other than
+# SIGNOFF PASS is printed and the run goes on, so that every check reports.
+OWN_CHECKS = scan-sim reset-sim flat-timing flat-clock idle-power ir-total utilization gated-flat
+
+signoff:
+	$(MAKE) --no-print-directory top-finish VIEW_SOURCE=6_final
+	status=0; \
+	signoff run signoff/dpm_chan.toml -j $(THREADS) || status=1; \
+	signoff run signoff/dpm.toml -j $(THREADS) || status=1; \
+	flow/scripts/own_checks.sh $(OWN_CHECKS) || status=1; \
+	exit $$status
+
+include tb/gate/gate.mk
+include flow/flat.mk
 
 # Tracks used in the channels between banks, from a global route of the top
 # (outside CI, which stops at global placement)

@@ -44,6 +44,10 @@ export MAX_ROUTING_LAYER      = met5
 
 export PLACE_DENSITY = 0.55
 
+# The channel blockages are soft: logic that global placement leaves in a
+# channel is moved out before detailed placement
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/dpm/channel_clear.tcl
+
 # ------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------

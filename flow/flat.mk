@@ -1,0 +1,65 @@
+# ------------------------------------------------------------------
+# flat.mk
+# Flat timing and clock insertion of both levels
+# ------------------------------------------------------------------
+
+FLAT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLAT_WORK ?= $(FLAT_ROOT)/build/flat
+
+# ------------------------------------------------------------------
+# Final netlists and parasitics
+# ------------------------------------------------------------------
+
+# The views that sign-off exports from each level's 6_final.odb, with its
+# extraction at each corner (maximum RC slow, minimum RC fast). The flow's
+# own 6_final.v leaves out the antenna diodes that 6_final.spef connects,
+# so their nets would go without parasitics.
+FLAT_TOP_VIEWS  = $(FLAT_ROOT)/build/signoff/dpm
+FLAT_CHAN_VIEWS = $(FLAT_ROOT)/build/signoff/dpm_chan
+
+FLAT_TOP_NETLIST    ?= $(FLAT_TOP_VIEWS)/layout/final.v
+FLAT_CHAN_NETLIST   ?= $(FLAT_CHAN_VIEWS)/layout/final.v
+TOP_SPEF_SLOW  ?= $(FLAT_TOP_VIEWS)/parasitics/ss_100C_1v60.spef
+TOP_SPEF_FAST  ?= $(FLAT_TOP_VIEWS)/parasitics/ff_n40C_1v95.spef
+CHAN_SPEF_SLOW ?= $(FLAT_CHAN_VIEWS)/parasitics/ss_100C_1v60.spef
+CHAN_SPEF_FAST ?= $(FLAT_CHAN_VIEWS)/parasitics/ff_n40C_1v95.spef
+
+FLAT_STA = sta -no_init -no_splash -threads 1 -exit
+
+# ------------------------------------------------------------------
+# Targets
+# ------------------------------------------------------------------
+
+.PHONY: flat-timing flat-clock
+
+# Every mode and corner runs, and the target fails at the end if any did;
+# the fault test then runs on the same inputs
+flat-timing:
+	mkdir -p $(FLAT_WORK)
+	status=0; \
+	for corner in slow fast; do \
+	  if [ $$corner = slow ]; then top_spef=$(TOP_SPEF_SLOW); chan_spef=$(CHAN_SPEF_SLOW); \
+	  else top_spef=$(TOP_SPEF_FAST); chan_spef=$(CHAN_SPEF_FAST); fi; \
+	  for mode in func shift; do \
+	    log=$(FLAT_WORK)/timing_$${mode}_$$corner.log; \
+	    CORNER=$$corner DPM_MODE=$$mode TOP_NETLIST=$(FLAT_TOP_NETLIST) CHAN_NETLIST=$(FLAT_CHAN_NETLIST) \
+	      TOP_SPEF=$$top_spef CHAN_SPEF=$$chan_spef \
+	      $(FLAT_STA) $(FLAT_ROOT)/flow/scripts/flat_timing.tcl > $$log 2>&1 || status=1; \
+	    grep -E '^(PASS|FAIL|NONE|FLAT TIMING) ' $$log || tail -5 $$log; \
+	  done; \
+	done; \
+	cd $(FLAT_ROOT) && tests/flat_timing_fault.sh timing $(FLAT_TOP_NETLIST) $(FLAT_CHAN_NETLIST) $(TOP_SPEF_SLOW) $(CHAN_SPEF_SLOW) \
+	  || status=1; \
+	exit $$status
+
+flat-clock:
+	mkdir -p $(FLAT_WORK)
+	status=0; \
+	log=$(FLAT_WORK)/clock_slow.log; \
+	CORNER=slow DPM_MODE=func TOP_NETLIST=$(FLAT_TOP_NETLIST) CHAN_NETLIST=$(FLAT_CHAN_NETLIST) \
+	  TOP_SPEF=$(TOP_SPEF_SLOW) CHAN_SPEF=$(CHAN_SPEF_SLOW) \
+	  $(FLAT_STA) $(FLAT_ROOT)/flow/scripts/flat_clock.tcl > $$log 2>&1 || status=1; \
+	grep -E '^(PASS|FAIL|INFO|FLAT CLOCK) ' $$log || tail -5 $$log; \
+	cd $(FLAT_ROOT) && tests/flat_timing_fault.sh clock $(FLAT_TOP_NETLIST) $(FLAT_CHAN_NETLIST) $(TOP_SPEF_SLOW) $(CHAN_SPEF_SLOW) \
+	  || status=1; \
+	exit $$status

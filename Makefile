@@ -36,7 +36,7 @@ all: place
 test: bench model-test early floorplan-check gated-check
 
 bench:
-	signoff run signoff/dpm.toml --only lock,design,bench,mutants
+	signoff run signoff/dpm.toml --only lock,design,bench,coverage,mutants
 
 model-test:
 	python3 -m pytest -q tests/test_model.py
@@ -160,6 +160,7 @@ signoff:
 
 include tb/gate/gate.mk
 include flow/flat.mk
+include flow/targets.mk
 
 # Tracks used in the channels between banks, from a global route of the top
 # (outside CI, which stops at global placement)

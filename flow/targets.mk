@@ -1,0 +1,50 @@
+# ------------------------------------------------------------------
+# targets.mk
+# Checks of the targets that sign-off does not measure
+# ------------------------------------------------------------------
+
+TARGETS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+TARGETS_WORK ?= $(TARGETS_ROOT)/build/targets
+FLOW_HOME    ?= /opt/orfs/flow
+
+# ------------------------------------------------------------------
+# Inputs, the final results of both levels
+# ------------------------------------------------------------------
+
+TARGET_TOP_DIR   ?= $(TARGETS_ROOT)/build/dpm/results/sky130hd/dpm/base
+TARGET_CHAN_DIR  ?= $(TARGETS_ROOT)/build/dpm_chan/results/sky130hd/dpm_chan/base
+
+TOP_FINAL_V      ?= $(TARGET_TOP_DIR)/6_final.v
+TOP_FINAL_ODB    ?= $(TARGET_TOP_DIR)/6_final.odb
+TOP_FINAL_SPEF   ?= $(TARGET_TOP_DIR)/6_final.spef
+TOP_FLOORPLAN    ?= $(TARGET_TOP_DIR)/2_floorplan.odb
+TOP_REPORT       ?= $(TARGETS_ROOT)/build/signoff/dpm/report.json
+
+CHAN_FINAL_V     ?= $(TARGET_CHAN_DIR)/6_final.v
+CHAN_FINAL_ODB   ?= $(TARGET_CHAN_DIR)/6_final.odb
+CHAN_FINAL_SPEF  ?= $(TARGET_CHAN_DIR)/6_final.spef
+CHAN_FLOORPLAN   ?= $(TARGET_CHAN_DIR)/2_floorplan.odb
+CHAN_REPORT      ?= $(TARGETS_ROOT)/build/signoff/dpm_chan/report.json
+
+.PHONY: idle-power ir-total utilization gated-flat
+
+# ------------------------------------------------------------------
+# Checks, each followed by its fault test
+# ------------------------------------------------------------------
+
+idle-power:
+	python3 $(TARGETS_ROOT)/flow/scripts/idle_power.py run $(TARGETS_WORK)/idle_power \
+	  $(TOP_FINAL_V) $(CHAN_FINAL_V) $(TOP_FINAL_SPEF) $(CHAN_FINAL_SPEF)
+	$(TARGETS_ROOT)/tests/idle_power_fault.sh $(TARGETS_WORK)/idle_power
+
+ir-total:
+	python3 $(TARGETS_ROOT)/flow/scripts/ir_total.py $(TOP_REPORT) $(TOP_FINAL_ODB) $(CHAN_REPORT) $(CHAN_FINAL_ODB)
+	$(TARGETS_ROOT)/tests/ir_total_fault.sh
+
+utilization:
+	openroad -python -no_init -exit $(TARGETS_ROOT)/flow/scripts/utilization.py $(TOP_FLOORPLAN) $(CHAN_FLOORPLAN)
+	$(TARGETS_ROOT)/tests/utilization_fault.sh $(TOP_FLOORPLAN) $(CHAN_FLOORPLAN)
+
+gated-flat:
+	openroad -python -no_init -exit $(TARGETS_ROOT)/flow/scripts/gated_share.py $(TOP_FINAL_ODB) 90 $(CHAN_FINAL_ODB)
+	FLOW_HOME=$(FLOW_HOME) $(TARGETS_ROOT)/tests/gated_flat_fault.sh $(TOP_FINAL_ODB)

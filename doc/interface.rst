@@ -153,7 +153,9 @@ seqk_stat_error     in   1      clk    6.0 ns  1 if the part ended with an error
 A command is cut at band boundaries. With band size B = 16 << band_code and
 s = 4 + band_code, sector lba goes to actuator lba[s] at the actuator LBA
 ((lba >> (s + 1)) << s) | (lba & (B - 1)). Each part lies within one band, and
-the parts of actuator k are offered in command order and in LBA order.
+the parts of actuator k are offered in command order and in LBA order. A part
+is offered on seqk_part_valid only after channel k has queued it, so its status
+can come back at any time after the sequencer takes it.
 
 The sequencer gives exactly one status per part, in part order, as a one-cycle
 pulse of seqk_stat_valid. For a read part the status comes after the formatter

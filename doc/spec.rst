@@ -171,9 +171,12 @@ sector count) to the host port in cut order. Each part raises a cut event at the
 tracker, marked last for the command's final part.
 
 Dispatch offers the head of part queue k to three consumers: sequencer k
-(seqk_part_*), channel k and host lane k. Each takes the part on its own
-handshake, and a consumer that has taken it sees no further offer until the
-other two have taken it too. The queue then moves on. No new offer is made while
+(seqk_part_*), channel k and host lane k. Channel k and host lane k are offered
+the part together, and sequencer k only once channel k has taken it, because a
+part that fails before moving any data returns its status within a few cycles
+and the channel matches each status to a part that it holds. Each consumer
+takes the part on its own handshake, and one that has taken it sees no further
+offer until the other two have taken it too. The queue then moves on. No new offer is made while
 a self-test is requested or running, and an offered part stays on seqk_part_*
 until the sequencer takes it. Channel k and host lane k therefore see actuator
 k's parts in the same order, which the sector ring relies on (section 4).

@@ -266,9 +266,12 @@ module dpm_split #(
   assign part_record.sector = sector_q;
 
   // Each of the sequencer, the channel and the host lane takes the head
-  // part on its own valid and ready. The three offers rise together and
-  // a consumer that has taken the part sees no valid until the slowest
-  // one has also taken it, then the queue moves on.
+  // part on its own valid and ready. The channel and the host lane are
+  // offered the part together, the sequencer only once the channel has
+  // taken it: a part that fails at once returns its status within a few
+  // cycles, and the channel matches statuses to the parts it holds. A
+  // consumer that has taken the part sees no valid until the slowest one
+  // has also taken it, then the queue moves on.
   for (genvar k = 0; k < 2; k++) begin : g_actuator
     part_t      head;
     logic [2:0] taken_q;
@@ -292,7 +295,7 @@ module dpm_split #(
 
     // A self-test hold stops new offers only; an offer stays up until taken
     assign offer_start[k] = queue_present[k] & ~hold & ~offered_q;
-    assign offer[k]       = {3{queue_present[k] & (~hold | offered_q)}} & ~taken_q;
+    assign offer[k]       = {3{queue_present[k] & (~hold | offered_q)}} & ~taken_q & {2'b11, taken_q[1]};
     assign fire[k]      = offer[k] & {host_part_ready[k], chan_part_ready[k], seq_part_ready[k]};
     assign queue_pop[k] = queue_present[k] & (&(taken_q | fire[k]));
 

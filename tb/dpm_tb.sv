@@ -1880,6 +1880,39 @@ module dpm_tb;
     void'(queue_command(1'b1, 6'd16, 48'd12, 1));
     wait_idle(40000);
     check_quiet();
+
+    // More failed parts on each channel than its error queue holds. Reads fail after their
+    // first sector and writes in their second, and each status decides where the channel
+    // pads or skips.
+    for (int i = 0; i < 20; i++) begin
+      logic [47:0] lba;
+      lba = 48'(16 * (i % 2) + 2 * ((i / 2) % 8));
+      if ((i / 2) % 3 == 1) begin
+        id = queue_command(1'b1, 6'(20 + i), lba, 2);
+        inject_write_stop(id, 0, SECTOR_WORDS + 1 + 300);
+      end else begin
+        id = queue_command(1'b0, 6'(20 + i), lba, 2);
+        inject_read_stop(id, 0, 2, 1);
+      end
+    end
+    wait_idle(60000);
+    check_quiet();
+
+    // Parts that fail before moving any data, dispatched faster than the channel retires
+    // them, so that a status can come back soon after its part is offered
+    for (int i = 0; i < 20; i++) begin
+      logic [47:0] lba;
+      lba = 48'(16 * (i % 2) + i / 2);
+      if ((i / 2) % 3 == 1) begin
+        id = queue_command(1'b1, 6'(40 + i), lba, 1);
+        inject_write_stop(id, 0, 0);
+      end else begin
+        id = queue_command(1'b0, 6'(40 + i), lba, 1);
+        inject_read_stop(id, 0, 1, 0);
+      end
+    end
+    wait_idle(60000);
+    check_quiet();
   endtask
 
   // ------------------------------------------------------------------
@@ -2071,6 +2104,39 @@ module dpm_tb;
       wait_cycles(trial / 2);
       read_hold = 1'b0;
       wait_idle(20000);
+    end
+    check_quiet();
+
+    // Parts queue up behind a write part whose formatter takes none of its words, until the
+    // offers stop. The host fills the region with that part and the first sector of the next.
+    // Part sizes repeat every three parts, so no part has the shape of the part four behind it.
+    for (int actuator = 0; actuator < 2; actuator++) begin
+      logic [47:0] lba;
+      int          held_id;
+      int          first;
+      int          taken;
+      int          stable;
+      lba = 48'(16 * actuator);
+      held_id = queue_command(1'b1, 6'd40, lba, 1);
+      lba = lba + 48'd1;
+      for (int i = 1; i < 8; i++) begin
+        void'(queue_command(1'b1, 6'(40 + i), lba, 1 + i % 3));
+        lba = lba + 48'(1 + i % 3);
+      end
+      tx_hold_id[actuator] = held_id;
+      tx_hold_words[actuator] = 0;
+      tx_hold_on[actuator] = 1'b1;
+      first = parts_taken[actuator];
+      taken = first;
+      stable = 0;
+      for (int waited = 0; waited < 8000 && stable < 1500; waited++) begin
+        @(posedge clk);
+        stable = (parts_taken[actuator] == taken) ? stable + 1 : 0;
+        taken = parts_taken[actuator];
+      end
+      $display("actuator %0d: the sequencer took %0d parts with the first held", actuator, taken - first);
+      tx_hold_on[actuator] = 1'b0;
+      wait_idle(40000);
     end
     check_quiet();
 

@@ -137,9 +137,10 @@ top-cts: top-place
 top-route: top-cts
 	$(TOP_FLOW) do-route
 
+# The stock finish target would rebuild every stage whose inputs are newer,
+# synthesis included, without the floorplan script: the GDS is streamed alone
 top-finish: top-route
-	$(TOP_FLOW) do-finish
-	$(TOP_FLOW) finish
+	$(TOP_FLOW) do-finish do-gds
 
 # ------------------------------------------------------------------
 # Sign-off

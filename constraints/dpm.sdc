@@ -81,8 +81,9 @@ set host_out    [get_ports {host_rd_valid host_rd_data* host_rd_tag* host_rd_sec
 set apb_in      [get_ports {apb_presetn apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
 set apb_out     [get_ports {apb_prdata* apb_pready apb_pslverr}]
 set reset_in    [get_ports {rst_n}]
-set test_in     [get_ports {scan_en test_mode scan_in[*]} -filter "name != scan_in\[15\]"]
-set test_out    [get_ports {scan_out[*]} -filter "name != scan_out\[15\]"]
+set test_in     [get_ports {scan_en test_mode}]
+set chain_in    [get_ports {scan_in[*]} -filter "name != scan_in\[15\]"]
+set chain_out   [get_ports {scan_out[*]} -filter "name != scan_out\[15\]"]
 
 if {$mode eq "shift"} {
   # Every port has 10 ns; chain 15 holds the APB registers and shifts on apb_pclk
@@ -139,7 +140,8 @@ if {$mode eq "shift"} {
 
   # In the flow the scan controls are free and timed at the functional
   # period, which is tighter than the shift mode's 10 ns in 40 ns; sign-off
-  # holds them by case analysis in func
+  # holds them by case analysis in func. The chain ends keep their 10 ns in
+  # the flow too, so that the flow closes them at the functional period.
   if {$mode eq "flow"} {
     set test_budget 0.0
   } else {
@@ -147,15 +149,17 @@ if {$mode eq "shift"} {
   }
   set_input_delay  {*}$core_clock -max $test_budget $test_in
   set_input_delay  {*}$core_clock -min 0.0          $test_in
-  set_output_delay {*}$core_clock -max $test_budget $test_out
-  set_output_delay {*}$core_clock -min 0.0          $test_out
+  set_input_delay  {*}$core_clock -max 10.0         $chain_in
+  set_input_delay  {*}$core_clock -min 0.0          $chain_in
+  set_output_delay {*}$core_clock -max 10.0         $chain_out
+  set_output_delay {*}$core_clock -min 0.0          $chain_out
 
   # Chain 15 holds the APB registers, so its ends belong to apb_pclk in
   # every mode; timed against clk, scan_in[15] met the crossing's 10 ns bound
-  set_input_delay  {*}$apb_clock -max $test_budget [get_ports {scan_in[15]}]
-  set_input_delay  {*}$apb_clock -min 0.0          [get_ports {scan_in[15]}]
-  set_output_delay {*}$apb_clock -max $test_budget [get_ports {scan_out[15]}]
-  set_output_delay {*}$apb_clock -min 0.0          [get_ports {scan_out[15]}]
+  set_input_delay  {*}$apb_clock -max 10.0 [get_ports {scan_in[15]}]
+  set_input_delay  {*}$apb_clock -min 0.0  [get_ports {scan_in[15]}]
+  set_output_delay {*}$apb_clock -max 10.0 [get_ports {scan_out[15]}]
+  set_output_delay {*}$apb_clock -min 0.0  [get_ports {scan_out[15]}]
 }
 
 # ------------------------------------------------------------------

@@ -116,9 +116,3 @@ reason = "held from the request toggle until the acknowledge returns; the core h
 scheme = "qualified"
 from   = ["u_regs.bridge_rdata"]
 reason = "held from the acknowledge toggle; the APB half loads prdata after its synchronised acknowledge"
-
-[[crossing]]
-scheme = "other"
-from   = ["u_apb.ready"]
-to     = ["scan_out"]
-reason = "the last register of scan chain 15, which shifts on apb_pclk; scan_out is read in shift mode only"

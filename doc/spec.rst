@@ -661,16 +661,16 @@ one buffer for each quadrant feeds the top-level gates. The scripts are
 flow/dpm/clock_trunk.tcl, ahead of the tree builder, which then builds only the
 leaf clusters below the gates, and flow/dpm/clock_balance.tcl after it. The
 budget by segment is given in the following table, with the figures of run R010
-(placement parasitics).
+at placement.
 
 =====================================  ======  ========  ==================================
 Segment                                Budget  R010      Path
 =====================================  ======  ========  ==================================
 clk port to root                       0.9 ns  0.82 ns   pin buffer and 1 mm of trunk
 Root to a partition's clock pin        0.9 ns  0.90 ns   two inverters, 1.2 mm along the band
-Inside the partition                   1.4 ns  1.42 ns   port buffer, gate, inverter, trunk, leaf
-Margin                                 0.3 ns  0.36 ns
-Total                                  3.5 ns  3.14 ns   latest partition register
+Inside the partition                   1.4 ns  1.32 ns   port buffer, gate, inverter, trunk, leaf
+Margin                                 0.3 ns  0.46 ns
+Total                                  3.5 ns  3.04 ns   latest partition register
 =====================================  ======  ========  ==================================
 
 The partition's share grew from 1.3 ns to 1.4 ns when its clock port got a
@@ -683,7 +683,10 @@ arrival plus the mean of the view's minimum and maximum clock tree path), first
 by a buffer stage ahead of all gates and then by small delay buffers ahead of
 single gates. An SRAM's clock pin that arrives early against its bank's
 registers gets delay buffers in the same way. In R010 the top-level registers
-arrive between 2.93 and 3.28 ns and the partitions' between 2.97 and 3.14 ns.
+arrive between 2.88 and 3.16 ns and the partitions' between 2.87 and 3.04 ns with
+placement parasitics. Routed and timed flat with extracted parasitics
+(flow/scripts/flat_clock.tcl), the registers of both levels arrive between 2.64
+and 3.02 ns and the SRAM clock pins between 2.72 and 2.84 ns.
 
 Inside the partition the three clock gates sit beside the clock pin, fed by one
 clkbuf_16 at the pin. Each gate drives one inverter and a column of trunk

@@ -23,6 +23,10 @@ R006  dpm_chan                    route, stopped        --        --         -- 
 R007  dpm_chan                    route, stopped        --        --         --         --        3,901  --
 R008  dpm_chan                    GDS, full sign-off    +0.23     0          +0.17      0         0      100,460
 R009  dpm_chan                    GDS, SIGNOFF PASS     +0.24     0          +0.16      0         0      100,320
+R010  dpm                         clock tree, repair    +0.08     0          +0.15      --        --     281,661
+R010  dpm                         global route          +0.04     0          +0.15      0         --     282,157
+R010  dpm                         GDS, full sign-off    -2.09     -6.79      +0.14      0         0      290,385
+R011  dpm                         global route          +0.06     0          +0.15      0         --     --
 ====  ==========================  ====================  ========  =========  =========  ========  =====  ===========
 
 A dash means the stage that gives the figure was not reached. R004's partition
@@ -31,7 +35,11 @@ row is measured after the post-tree repair with flow/scripts/report_paths.tcl
 R005's figures are the sign-off run's, with extracted parasitics at every corner;
 its DRC count is the router's and the kit deck's, both zero, as are R008's and
 R009's. R009's setup and hold are sign-off's too (setup at ss_100C_1v60, hold at
-ff_n40C_1v95), and its area is the flow's final report. R006 and R007 were stopped after the third routing pass, too early (R006 says
+ff_n40C_1v95), and its area is the flow's final report. R010's top rows count the top
+level's own standard cells; its sign-off row has sign-off's figures (setup and
+its TNS at ss_100C_1v60 in func mode, all on scan ports, hold at ff_n40C_1v95,
+cell area as sign-off counts it). R011 is R010 rebuilt from the fixed RTL,
+stopped after global routing. R006 and R007 were stopped after the third routing pass, too early (R006 says
 why). R003's partition
 figures after its tree are the flow's report from before its post-tree repair
 (the repair did not exist yet); R003 explains them.

@@ -9,38 +9,43 @@ buffer, checks and generates a CRC-32 per sector, and returns completions in
 submission order. The channel port is hardened once as the partition `dpm_chan` and
 placed twice; everything else is the top level `dpm`.
 
-![Top level after detailed placement, run R004](runs/images/r004_top_placed.png)
+![Top level routed, run R010](runs/images/r010_top_routed.png)
 
 ## Status
 
-The design is **not signed off**. The RTL, bench, models, constraints and the flow
-through placement of both levels exist, with a trial clock tree and global route at
-the top; the partition has been routed to GDS once and judged by a full sign-off
-run. The top's routing and the first full sign-off of both levels in both modes are
-the next work. The figures below come from the run records in runs/ (each names its
-run) and from the bench at the same commit.
+The design is **not signed off**. Both levels have been taken to GDS and judged by
+a full `signoff run` in both modes at the three corners: the partition `dpm_chan`
+gives SIGNOFF PASS (run R009), the top `dpm` gives SIGNOFF FAIL (run R010), and
+every miss stands in signoff/pending. The RTL is not frozen: the last bench
+findings changed it after R010 (commit bc34d70), and a top built from the fixed
+RTL and constraints has not been signed off yet. The figures below come from the
+run records in runs/, each of which names its commit.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Sustained host rate, dual read | at least 0.95 beat per cycle | 0.9989 | bench run test=workload |
 | Mid-sector formatter stalls | none | 0 | bench run test=workload |
-| Size | about 36,000 cells (estimate) | 39,988 (TRACK_DEPTH 16) | runs/r004 |
-| Starting utilization | 44% | 44.1% | runs/r004, floorplan check |
-| Core aspect | about 1.5:1 | 1.54 (3072.8 x 1996.5 um) | runs/r004 |
-| Flops behind clock gates | at least 90% | 99.6% top, 100% partition, 99.7% flat | gated_share.py on the R004 databases |
-| Setup at ss_100C_1v60, 13.333 ns, OCV | met | open: -0.32 ns placed (top), +0.37 ns (partition) | runs/r004 |
-| Hold at ss and ff | met | open: not yet judged after routing | |
-| Clock insertion delay | at most 3.5 ns | open: 7.64 ns with the stock trial tree, 4.69 ns with a trunk trial; partition 1.28 ns with its rebuilt tree | runs/r004, r005, r006, r008 |
-| Routing congestion | no overflow, channels at most 60% | 0 overflow at global route; busiest channel 26.7% of its tracks | runs/r004 (channel_tracks.py) |
-| Idle power over full-load power | at most 15% | not yet run | |
-| Static IR drop per rail | 2.5% (1.75% top, 0.75% partition) | not yet run | |
-| DRC, LVS, antennas | clean | partition: clean (signoff runs R005 and R008); top: not yet routed | runs/r005, r008 |
-| Partition sign-off | SIGNOFF PASS | FAIL (R008): 18 checks pass, clocks and slack at every corner among them; the final netlist could not be read (a cell and a net of the clock script shared names, since fixed), partial parasitics on its trunk nets, and the clk port drives the gates with no buffer | runs/r008 |
+| Size | about 36,000 cells (estimate) | 39,988 at TRACK_DEPTH 16 (synthesis, R004) | runs/r004 |
+| Starting utilization | 44% | 44.05% | utilization.py, R010 floorplan |
+| Core aspect | about 1.5:1 | 1.54 (3072.3 x 1993.8 um) | check_floorplan.py, R010 |
+| Flops behind clock gates | at least 90% | 99.75% flat (7,533 of 7,552); 100% in the partition | gated_share.py, R010 final databases |
+| Setup at ss_100C_1v60, 13.333 ns, OCV | met | partition +0.244 ns; top missed in func on scan ports only (-2.09 ns), fixed in the constraints since | runs/r009, r010 |
+| Hold at ss and ff | met | partition +0.161 ns; top +0.137 ns at ff_n40C_1v95, +0.137 ns flat | runs/r009, r010 |
+| Clock insertion delay, flat | at most 3.5 ns | 3.021 ns (registers 2.64 to 3.02 ns, partitions included, SRAM clock pins 2.72 to 2.84 ns) | flat_clock.tcl on R010 |
+| Routing congestion | no overflow, channels at most 60% | 0 overflow, busiest channel 26.4% of its tracks | runs/r010 |
+| Idle power over full-load power | at most 15% | 1.88% (0.80 mW idle, 42.6 mW at full load, standard cells at tt_025C_1v80) | idle_power.py on R010 |
+| Static IR drop per rail, both levels added | 2.5% (1.75% top, 0.75% partition) | VDD 0.046%, VSS 0.052% (top 0.040%, partition 0.012% on VSS), with every met5 strap of the top taken as a supply pin | ir_total.py on R009 and R010 |
+| DRC, LVS, antennas | clean | partition clean (R009); top DRC clean (236 rules, 0 markers; density not checked), LVS clean but for the partition's inside, which its own run judges | runs/r009, r010 |
+| Scan shift, every chain | all chains shift | 16 of 16 flat, 2 of 2 in the partition, 16 of 16 at the top | scan-sim on R010 |
+| Control outputs after reset (four-state) | none unknown | 20 of 20 known | reset-sim on R010 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | runs/r009 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL (24 checks pass; crossings, lvs, slack, clocks, electrical and levels fail) | runs/r010 |
 
-Open work, in order: a buffer at the partition's clock pin and a sign-off run of
-the partition with the renamed clock nets (R008); the scripted clock trunk and root gates at the top (the
-stock tree misses the insertion budget by 4 ns, a trunk trial by 1.2 ns), routing and
-GDS of the top, and the first full `signoff run` of both levels in both modes.
+Open work, in order: a new top build from the fixed RTL and constraints (scan
+port paths now repaired by the flow), the APB clock tree's slew, the reset and
+port nets that break the slew and capacitance limits, then the next full sign-off
+and the RTL freeze. signoff/pending lists each open item with its figure and
+cause.
 
 ## Layout of the repository
 
@@ -73,6 +78,7 @@ needs rumur (`apt-get install rumur`), and the model tests need pytest, which
 | `make model` | the Murphi models (about five minutes) |
 | `make place` | partition to clock tree and views, top to global placement |
 | `make chan-finish`, `make top-finish` | a level through routing, fill and GDS |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, then the project's own checks (scan shift, four-state reset, flat timing and insertion, idle power, IR drop added, utilization, gated share flat) |
 | `make channel-check` | tracks used in the channels between banks, from the top's global route |
 | `make clean` | removes the flow's build folders |
 

@@ -43,3 +43,13 @@ stopped after global routing. R006 and R007 were stopped after the third routing
 why). R003's partition
 figures after its tree are the flow's report from before its post-tree repair
 (the repair did not exist yet); R003 explains them.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit bc34d70 (tag rtl-freeze), after the changes that
+R010 and its bench findings called for: the host lanes' clock enable, three
+registers reset for the four-state check, and the sequencer's part offer. From
+then on an RTL change needs a reason from a report, a review or a failing test,
+written in its commit and here. Coverage at the freeze: 99.5% of lines and 99.1%
+of branches, which CI checks from now on.

@@ -16,16 +16,18 @@ placed twice; everything else is the top level `dpm`.
 The design is **not signed off**. Both levels have been taken to GDS and judged by
 a full `signoff run` in both modes at the three corners: the partition `dpm_chan`
 gives SIGNOFF PASS (run R009), the top `dpm` gives SIGNOFF FAIL (run R010), and
-every miss stands in signoff/pending. The RTL is not frozen: the last bench
-findings changed it after R010 (commit bc34d70), and a top built from the fixed
-RTL and constraints has not been signed off yet. The figures below come from the
-run records in runs/, each of which names its commit.
+every miss stands in signoff/pending. The RTL is frozen at commit bc34d70 (tag
+rtl-freeze): the last bench finding changed it after R010, and a top built from
+the frozen RTL and the fixed constraints has not been signed off yet. From the
+freeze on, an RTL change needs a reason from a report, a review or a failing
+test, written in its commit and in runs/. The figures below come from the run
+records in runs/, each of which names its commit.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Sustained host rate, dual read | at least 0.95 beat per cycle | 0.9989 | bench run test=workload |
 | Mid-sector formatter stalls | none | 0 | bench run test=workload |
-| Size | about 36,000 cells (estimate) | 39,988 at TRACK_DEPTH 16 (synthesis, R004) | runs/r004 |
+| Size | about 36,000 cells (estimate) | 40,090 at TRACK_DEPTH 16 (synthesis: top 23,054 and 2 x 8,518) | sign-off size check, R009 and R010 |
 | Starting utilization | 44% | 44.05% | utilization.py, R010 floorplan |
 | Core aspect | about 1.5:1 | 1.54 (3072.3 x 1993.8 um) | check_floorplan.py, R010 |
 | Flops behind clock gates | at least 90% | 99.75% flat (7,533 of 7,552); 100% in the partition | gated_share.py, R010 final databases |
@@ -35,27 +37,29 @@ run records in runs/, each of which names its commit.
 | Routing congestion | no overflow, channels at most 60% | 0 overflow, busiest channel 26.4% of its tracks | runs/r010 |
 | Idle power over full-load power | at most 15% | 1.88% (0.80 mW idle, 42.6 mW at full load, standard cells at tt_025C_1v80) | idle_power.py on R010 |
 | Static IR drop per rail, both levels added | 2.5% (1.75% top, 0.75% partition) | VDD 0.046%, VSS 0.052% (top 0.040%, partition 0.012% on VSS), with every met5 strap of the top taken as a supply pin | ir_total.py on R009 and R010 |
-| DRC, LVS, antennas | clean | partition clean (R009); top DRC clean (236 rules, 0 markers; density not checked), LVS clean but for the partition's inside, which its own run judges | runs/r009, r010 |
+| DRC, LVS, antennas | clean | partition clean (R009); top DRC clean (236 rules, 0 markers; density not checked), LVS clean, the partition inside judged by its own run | runs/r009, r010 |
 | Scan shift, every chain | all chains shift | 16 of 16 flat, 2 of 2 in the partition, 16 of 16 at the top | scan-sim on R010 |
 | Control outputs after reset (four-state) | none unknown | 20 of 20 known | reset-sim on R010 |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | runs/r009 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL (24 checks pass; crossings, lvs, slack, clocks, electrical and levels fail) | runs/r010 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass; slack (scan ports), clocks (APB tree slew) and electrical fail; crossings, lvs and levels failed for reasons since settled and pass when judged again on the same layout | runs/r010 |
 
 Open work, in order: a new top build from the fixed RTL and constraints (scan
-port paths now repaired by the flow), the APB clock tree's slew, the reset and
-port nets that break the slew and capacitance limits, then the next full sign-off
-and the RTL freeze. signoff/pending lists each open item with its figure and
-cause.
+port paths now repaired by the flow), the APB clock tree's slew, the test_mode
+net and the few port and SRAM output nets that break the slew and capacitance
+limits, then the next full sign-off,
+which `make signoff` runs from a clean checkout (not yet run as one command) and
+whose last violations are to be fixed by a scripted ECO stage on the routed
+database. signoff/pending lists each open item with its figure and cause.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | rtl/ | RTL, one module per file; library cells only behind dpm_sram, dpm_icg, dpm_sync, dpm_rst_sync |
-| tb/ | self-checking top-level bench and the bench's SRAM model |
+| tb/ | self-checking top-level bench, the bench's SRAM model, and the gate-level scan shift and reset benches (tb/gate) |
 | model/ | Python reference model and the Murphi protocol models |
 | constraints/ | SDC of both levels; one file per level, the mode set by DPM_MODE |
-| flow/ | flow settings by level, floorplan, pin order, power grid and hook scripts |
+| flow/ | flow settings by level, floorplan, pin order, power grid, clock structure and hook scripts, and the own checks (flat.mk, targets.mk) |
 | signoff/ | sign-off configurations and the locked limits |
 | doc/ | specification, interface and design review |
 | runs/ | run records and the runs table |

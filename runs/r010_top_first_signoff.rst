@@ -142,7 +142,11 @@ partitions' chains (-2.09 ns) and chain ends into scan_out[8] and [14] (-1.94
 ns). The constraints' flow mode had given every test port 0 ns, so the flow
 never saw the 10 ns that the specification gives them in func mode. From commit
 48c27cb the flow mode keeps 10 ns on scan_in and scan_out and only scan_en and
-test_mode stay free. The crossing entry for u_apb.ready to scan_out matched
+test_mode stay free. A tree run on R010's placement with that change repaired
+the chain ends but left scan_in[1] into u_chan0 at -1.08 ns: the partition's own
+budget for scan_in leaves 4.5 ns outside it, less than the 10 ns that the top
+gives its scan ports, so the partition's scan port budgets must be derived again
+and the partition rebuilt. The crossing entry for u_apb.ready to scan_out matched
 nothing once chain 15's ports were timed on apb_pclk, and was removed in the same
 commit.
 

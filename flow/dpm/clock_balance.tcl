@@ -18,19 +18,7 @@ set trunk_gap     4000
 
 # Leaves lie up to 0.8 mm from their gate, so a trunk buffer takes fewer
 # leaves than inside the partition
-array set ::gate_tree {
-  trunk_load  0.08e-12
-  merge_below 8
-  merge_reach 90000
-  leaf_limit  40
-  large_above 0.080e-12
-  small_upto  0.030e-12
-  pre         sky130_fd_sc_hd__clkinv_8
-  trunk       sky130_fd_sc_hd__buf_12
-  large_leaf  sky130_fd_sc_hd__clkinv_16
-  medium_leaf sky130_fd_sc_hd__clkinv_8
-  small_leaf  sky130_fd_sc_hd__clkinv_4
-}
+set ::gate_tree(trunk_load) 0.08e-12
 
 set block      [ord::get_db_block]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]

@@ -14,22 +14,6 @@ set db         [ord::get_db]
 set core       [$block getCoreArea]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
-# One trunk buffer for each 0.13 pF of leaf inputs. Small leaves are
-# merged up to the limit, which keeps the registers' clock slew at the
-# typical corner under 150 ps; leaves are sized by load.
-array set ::gate_tree {
-  trunk_load  0.13e-12
-  merge_below 8
-  merge_reach 90000
-  leaf_limit  40
-  large_above 0.080e-12
-  small_upto  0.030e-12
-  pre         sky130_fd_sc_hd__clkinv_8
-  trunk       sky130_fd_sc_hd__buf_12
-  large_leaf  sky130_fd_sc_hd__clkinv_16
-  medium_leaf sky130_fd_sc_hd__clkinv_8
-  small_leaf  sky130_fd_sc_hd__clkinv_4
-}
 set trunk_gap 12000
 
 # ------------------------------------------------------------------

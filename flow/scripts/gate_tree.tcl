@@ -6,8 +6,25 @@
 # The tree builder's leaf clusters below a gate are kept and everything
 # above them is rebuilt: the gate drives one inverter, the inverter a few
 # trunk buffers, and each trunk buffer a wedge of leaves, which become
-# inverters sized to their load. Settings come from the caller in the
-# array ::gate_tree.
+# inverters sized to their load. A caller may change the settings in the
+# array ::gate_tree after sourcing this file.
+
+# One trunk buffer for each trunk_load of leaf inputs. Small leaves are
+# merged up to leaf_limit registers, which keeps the registers' clock slew at
+# the typical corner under 150 ps; leaves are sized by load.
+array set ::gate_tree {
+  trunk_load  0.13e-12
+  merge_below 8
+  merge_reach 90000
+  leaf_limit  40
+  large_above 0.080e-12
+  small_upto  0.030e-12
+  pre         sky130_fd_sc_hd__clkinv_8
+  trunk       sky130_fd_sc_hd__buf_12
+  large_leaf  sky130_fd_sc_hd__clkinv_16
+  medium_leaf sky130_fd_sc_hd__clkinv_8
+  small_leaf  sky130_fd_sc_hd__clkinv_4
+}
 
 proc output_iterm {inst} {
   foreach iterm [$inst getITerms] {

@@ -43,8 +43,9 @@ records in runs/, each of which names its commit.
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | runs/r009 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass; slack (scan ports), clocks (APB tree slew) and electrical fail; crossings, lvs and levels failed for reasons since settled and pass when judged again on the same layout | runs/r010 |
 
-Open work, in order: a new top build from the fixed RTL and constraints (scan
-port paths now repaired by the flow), the APB clock tree's slew, the test_mode
+Open work, in order: scan port budgets derived again between the levels (the
+partition keeps 4.5 ns outside its scan_in, less than the top's 10 ns) and the
+partition rebuilt, a new top build from the frozen RTL and fixed constraints, the APB clock tree's slew, the test_mode
 net and the few port and SRAM output nets that break the slew and capacitance
 limits, then the next full sign-off,
 which `make signoff` runs from a clean checkout (not yet run as one command) and

@@ -10,7 +10,8 @@ FLOW_HOME ?= /opt/orfs/flow
 THREADS   ?= 8
 ROOT      := $(CURDIR)
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(THREADS)
+# Each flow runs its stages one at a time, also under make -j
+ORFS = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(THREADS)
 
 CHAN_WORK   = $(ROOT)/build/dpm_chan
 CHAN_FLOW   = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/dpm_chan/config.mk WORK_HOME=$(CHAN_WORK)
@@ -23,7 +24,7 @@ TOP_RESULT  = $(TOP_WORK)/results/sky130hd/dpm/base
 
 .PHONY: all test bench model-test early floorplan-check gated-check model platform \
         chan-place chan-cts chan-abstract chan-finish top-synth top-floorplan top-place place \
-        top-cts top-route top-finish channel-check signoff \
+        top-cts top-route top-finish channel-check chan-signoff top-signoff signoff \
         floorplan-check clean
 
 all: place
@@ -147,16 +148,34 @@ top-finish: top-route
 # ------------------------------------------------------------------
 
 # Both levels to GDS, the sign-off command on each, then the project's own
-# checks of what the command does not measure. A level's verdict other than
-# SIGNOFF PASS is printed and the run goes on, so that every check reports.
+# checks of what the command does not measure. The partition is signed off
+# while the top is built; the top's run reads the partition's report. A
+# level's verdict other than SIGNOFF PASS is recorded and the run goes on,
+# so that every check reports.
 OWN_CHECKS = scan-sim reset-sim flat-timing flat-clock idle-power ir-total utilization gated-flat
+VERDICTS   = $(ROOT)/build/verdicts
+
+chan-signoff: chan-finish
+	mkdir -p $(VERDICTS)
+	signoff run signoff/dpm_chan.toml -j 4 > $(VERDICTS)/dpm_chan.log 2>&1 \
+	  && echo pass > $(VERDICTS)/dpm_chan || echo fail > $(VERDICTS)/dpm_chan
+	tail -3 $(VERDICTS)/dpm_chan.log
+
+top-signoff: top-finish chan-signoff
+	mkdir -p $(VERDICTS)
+	signoff run signoff/dpm.toml -j $(THREADS) > $(VERDICTS)/dpm.log 2>&1 \
+	  && echo pass > $(VERDICTS)/dpm || echo fail > $(VERDICTS)/dpm
+	tail -3 $(VERDICTS)/dpm.log
 
 signoff:
-	$(MAKE) --no-print-directory top-finish VIEW_SOURCE=6_final
+	rm -rf $(VERDICTS)
+	$(MAKE) --no-print-directory -j 2 chan-signoff top-signoff VIEW_SOURCE=6_final
 	status=0; \
-	signoff run signoff/dpm_chan.toml -j $(THREADS) || status=1; \
-	signoff run signoff/dpm.toml -j $(THREADS) || status=1; \
 	flow/scripts/own_checks.sh $(OWN_CHECKS) || status=1; \
+	for level in dpm_chan dpm; do \
+	  echo "$$level: sign-off $$(cat $(VERDICTS)/$$level)"; \
+	  grep -qx pass $(VERDICTS)/$$level || status=1; \
+	done; \
 	exit $$status
 
 include tb/gate/gate.mk

@@ -63,7 +63,8 @@ set formatter_out [get_ports {rx_ready tx_valid tx_data* tx_last}]
 set status_in     [get_ports {stat_valid stat_error}]
 set part_in       [get_ports {part_valid part_write part_count* part_entry* rst_n}]
 set grant_in      [get_ports {lane_gnt}]
-set center_in     [get_ports {lane_rvalid lane_rdata* ring_host_done* hold scan_en scan_in*}]
+set center_in     [get_ports {lane_rvalid lane_rdata* ring_host_done* hold scan_en}]
+set chain_in      [get_ports {scan_in*}]
 set register_out  [get_ports {part_ready lane_req_* ring_chan_done* evt_* rx_level* stall idle scan_out*}]
 
 if {$mode eq "shift"} {
@@ -95,4 +96,9 @@ if {$mode eq "shift"} {
   set_input_delay  {*}$core_clock -min 0.0  $part_in
   set_input_delay  {*}$core_clock -max 4.5  $center_in
   set_input_delay  {*}$core_clock -min 0.0  $center_in
+
+  # Chain inputs: the top's 10 ns and 0.5 ns from its die pin beside the
+  # partition, so that the first scan flop takes what the top leaves
+  set_input_delay  {*}$core_clock -max 10.5 $chain_in
+  set_input_delay  {*}$core_clock -min 0.0  $chain_in
 }

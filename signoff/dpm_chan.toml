@@ -48,9 +48,14 @@ modes    = ["func"]
 input_ns = [0.0, 5.0]
 
 [[timing.port]]
-name     = ["lane_rvalid", "lane_rdata*", "ring_host_done*", "hold", "scan_en", "scan_in*"]
+name     = ["lane_rvalid", "lane_rdata*", "ring_host_done*", "hold", "scan_en"]
 modes    = ["func"]
 input_ns = [0.0, 4.5]
+
+[[timing.port]]
+name     = ["scan_in*"]
+modes    = ["func"]
+input_ns = [0.0, 10.5]
 
 [[timing.port]]
 name    = ["*"]

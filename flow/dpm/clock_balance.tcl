@@ -90,6 +90,29 @@ foreach head $heads {
   gate_tree_trunks $head $leaves $pre_x $bottom $trunk_x $bottom $row_height $head_x $head_y
 }
 
+# The other clocks' gates get the same tree. They have no balance target:
+# left to the builder, the APB gate's 212 registers saw 279 ps of slew.
+foreach clock [all_clocks] {
+  if {[get_name $clock] eq "clk"} {
+    continue
+  }
+  foreach source [get_property $clock sources] {
+    foreach iterm [clock_sinks [[$block findBTerm [get_full_name $source]] getNet]] {
+      set gate [$iterm getInst]
+      if {![string match $gate_pattern [[$gate getMaster] getName]]} {
+        continue
+      }
+      set leaves [gate_tree_leaves $gate]
+      lassign [center $gate] gate_x gate_y
+      lassign [$gate getLocation] left bottom
+      set pre_x   [expr {$left - [[tree_master pre] getWidth]}]
+      set trunk_x [expr {$pre_x - $trunk_gap - [[tree_master trunk] getWidth]}]
+      set trunks  [gate_tree_trunks $gate $leaves $pre_x $bottom $trunk_x $bottom $row_height $gate_x $gate_y]
+      puts "clock_balance: [$gate getName] on [get_name $clock], [llength $leaves] leaves, $trunks trunk buffers"
+    }
+  }
+}
+
 # ------------------------------------------------------------------
 # Inverters on the partition branches
 # ------------------------------------------------------------------

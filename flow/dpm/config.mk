@@ -45,8 +45,15 @@ export MAX_ROUTING_LAYER      = met5
 export PLACE_DENSITY = 0.55
 
 # The channel blockages are soft: logic that global placement leaves in a
-# channel is moved out before detailed placement
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/dpm/channel_clear.tcl
+# channel is moved out before detailed placement; the test_mode net is
+# buffered there too (global_place.tcl)
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/dpm/global_place.tcl
+
+# Repair aims under the limits: without margins, R010 ended with five nets
+# over their capacitance limit (372 fF of 353 on one output, 30.7 fF of 27.6
+# on SRAM outputs) and antenna diodes lifted eight nets over 1.5 ns of slew
+export CAP_MARGIN  = 20
+export SLEW_MARGIN = 50
 
 # ------------------------------------------------------------------
 # Clock tree

@@ -15,6 +15,7 @@ set delay_cell    sky130_fd_sc_hd__clkbuf_2
 set gate_pattern  *__sdlclkp_*
 set tolerance     0.06
 set trunk_gap     4000
+set leaf_span     250.0
 
 # Leaves lie up to 0.8 mm from their gate, so a trunk buffer takes fewer
 # leaves than inside the partition
@@ -79,10 +80,63 @@ lassign [pin_location [input_iterm $flop_buffer]] root_x root_y
 # Trees below the gates
 # ------------------------------------------------------------------
 
+# A leaf whose registers lie far apart is cut at the median of its longer
+# side until each part spans at most leaf_span (half perimeter). The
+# builder leaves such leaves where it hung registers on an upper level:
+# one on the APB gate spanned 1.2 mm.
+set ::split_count 0
+proc split_leaf {leaf limit} {
+  set block  [ord::get_db_block]
+  set points {}
+  foreach iterm [sink_iterms [output_net $leaf]] {
+    lassign [$iterm getAvgXY] found x y
+    lappend points [list $x $y $iterm]
+  }
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $points] < 2 || $width + $height <= $limit} {
+    return [list $leaf]
+  }
+
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $points]
+  set half   [expr {[llength $sorted] / 2}]
+  set name   "[$leaf getName]_split_[incr ::split_count]"
+  set other  [odb::dbInst_create $block [$leaf getMaster] $name]
+  set net    [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [output_iterm $other] connect $net
+  foreach {inst part} [list $leaf [lrange $sorted 0 [expr {$half - 1}]] $other [lrange $sorted $half end]] {
+    set sum_x 0
+    set sum_y 0
+    foreach point $part {
+      lassign $point x y iterm
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      if {$inst eq $other} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    place_cell $inst [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]
+  }
+  return [concat [split_leaf $leaf $limit] [split_leaf $other $limit]]
+}
+
+proc gate_leaves {gate limit} {
+  set leaves {}
+  foreach leaf [gate_tree_leaves $gate] {
+    lappend leaves {*}[split_leaf $leaf $limit]
+  }
+  return $leaves
+}
+
 # Each gate keeps the builder's leaf clusters and gets an inverter and a
 # column of trunk buffers beside it
+set span_limit [$block micronsToDbu $leaf_span]
 foreach head $heads {
-  set leaves [gate_tree_leaves $head]
+  set leaves [gate_leaves $head $span_limit]
   lassign [center $head] head_x head_y
   lassign [$head getLocation] left bottom
   set pre_x   [expr {$left - [[tree_master pre] getWidth]}]
@@ -91,7 +145,7 @@ foreach head $heads {
 }
 
 # The other clocks' gates get the same tree. They have no balance target:
-# left to the builder, the APB gate's 212 registers saw 279 ps of slew.
+# left to the builder, the APB gate's registers saw 279 ps of slew.
 foreach clock [all_clocks] {
   if {[get_name $clock] eq "clk"} {
     continue
@@ -102,7 +156,7 @@ foreach clock [all_clocks] {
       if {![string match $gate_pattern [[$gate getMaster] getName]]} {
         continue
       }
-      set leaves [gate_tree_leaves $gate]
+      set leaves  [gate_leaves $gate $span_limit]
       lassign [center $gate] gate_x gate_y
       lassign [$gate getLocation] left bottom
       set pre_x   [expr {$left - [[tree_master pre] getWidth]}]
@@ -112,6 +166,7 @@ foreach clock [all_clocks] {
     }
   }
 }
+puts "clock_balance: $::split_count leaves split"
 
 # ------------------------------------------------------------------
 # Inverters on the partition branches

@@ -1,9 +1,41 @@
 # ------------------------------------------------------------------
 # global_place.tcl
-# Channel clearing and test mode buffering after global placement
+# Channels, port buffers and test mode net after global placement
 # ------------------------------------------------------------------
 
 source [file join [file dirname [file normalize [info script]]] channel_clear.tcl]
+
+# ------------------------------------------------------------------
+# Port buffers at their pins
+# ------------------------------------------------------------------
+
+# Global placement pulls each port's buffer toward its logic, so the board's
+# weak driver at the pin (buf_2) drives the long wire: scan_in[1] took
+# 0.66 ns to reach u_chan0 so. Each buffer moves to the core edge beside its
+# pin, and the run to the logic is left to the buffer and to repair.
+set block [ord::get_db_block]
+set core  [$block getCoreArea]
+set moved 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {![regexp {^(input|output)[0-9]+$} [$inst getName]]} {
+    continue
+  }
+  set box    [$bterm getBBox]
+  set width  [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - $width)}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - $height)}]
+  $inst setLocation $x $y
+  incr moved
+}
+puts "global_place: $moved port buffers moved beside their pins"
 
 # ------------------------------------------------------------------
 # Test mode net

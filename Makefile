@@ -24,7 +24,7 @@ TOP_RESULT  = $(TOP_WORK)/results/sky130hd/dpm/base
 
 .PHONY: all test bench model-test early floorplan-check gated-check model platform \
         chan-place chan-cts chan-abstract chan-finish top-synth top-floorplan top-place place \
-        top-cts top-route top-finish channel-check chan-signoff top-signoff signoff \
+        top-cts top-route top-finish top-closure channel-check chan-signoff top-signoff signoff \
         floorplan-check clean
 
 all: place
@@ -143,6 +143,24 @@ top-route: top-cts
 top-finish: top-route
 	$(TOP_FLOW) do-finish do-gds
 
+# Repair round on the routed top (closure_eco.tcl) in the flow variant
+# closure, against sign-off's own extraction of the routed top. The top is
+# signed off from this variant.
+CLOSURE_RESULT = $(TOP_WORK)/results/sky130hd/dpm/closure
+CLOSURE_TIMING = $(ROOT)/build/signoff/dpm_before_closure
+
+top-closure: top-finish
+	signoff run signoff/dpm.toml -D results=build/dpm/results/sky130hd/dpm/base --only slack \
+	  --out $(CLOSURE_TIMING) -j $(THREADS) || true
+	mkdir -p $(CLOSURE_RESULT)
+	cp $(TOP_RESULT)/6_final.odb $(CLOSURE_RESULT)/6_0_routed.odb
+	cp $(TOP_RESULT)/6_final.sdc $(CLOSURE_RESULT)/6_0_routed.sdc
+	cp $(TOP_RESULT)/1_2_yosys.v $(TOP_RESULT)/1_2_yosys.sdc $(CLOSURE_RESULT)/
+	$(TOP_FLOW) FLOW_VARIANT=closure ECO_SPEF_DIR=$(CLOSURE_TIMING)/parasitics \
+	  RUN_SCRIPT=$(ROOT)/flow/scripts/closure_eco.tcl RUN_LOG_NAME_STEM=6_0_closure run
+	cp $(CLOSURE_RESULT)/6_1_fill.sdc $(CLOSURE_RESULT)/6_final.sdc
+	$(TOP_FLOW) FLOW_VARIANT=closure do-6_report do-gds
+
 # ------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------
@@ -161,7 +179,7 @@ chan-signoff: chan-finish
 	  && echo pass > $(VERDICTS)/dpm_chan || echo fail > $(VERDICTS)/dpm_chan
 	tail -3 $(VERDICTS)/dpm_chan.log
 
-top-signoff: top-finish chan-signoff
+top-signoff: top-closure chan-signoff
 	mkdir -p $(VERDICTS)
 	signoff run signoff/dpm.toml -j $(THREADS) > $(VERDICTS)/dpm.log 2>&1 \
 	  && echo pass > $(VERDICTS)/dpm || echo fail > $(VERDICTS)/dpm

@@ -11,7 +11,8 @@ The plan was reviewed before any design work, by working concrete cases through
 it and recomputing its budgets. Faults R1 to R11 come from that review. The
 micro-architecture was reviewed the same way before the RTL was written, which
 gave S1 to S5, and the Murphi models of the ring and the tracker then gave M1 to
-M3. Every fault below was fixed, and the fixes are part of *Dual-Actuator Data
+M3. The first sign-off of the top level showed F1, a budget fault of the plan
+that the same working through could have found. Every fault below was fixed, and the fixes are part of *Dual-Actuator Data
 Path Manager: Specification*, in the sections named.
 
 Bench runs are named by their plusargs, and the models by their files, which
@@ -219,3 +220,13 @@ following table.
        section 5).
      - ``ring.m`` (the rule as a condition on the formatter), the bench's
        formatters obey it in every run
+   * - F1
+     - Scan chain input of a partition in functional mode: the top gives
+       scan_in 10 ns outside, its pins on the south edge added 1.8 ns of wire
+       to u_chan0, and the partition had planned 8.4 ns inside (4.5 ns
+       outside), so the path missed by 2.1 ns.
+     - Medium
+     - The partitions' chain pins sit on the band edge beside each partition,
+       port buffers sit at their pins, and the partition's scan_in budget is
+       10.5 ns outside (specification, sections 9.4 and 10.4).
+     - Sign-off slack and flat timing of run R012

@@ -738,7 +738,8 @@ cmd_*, cpl_*                6.0 ns         10 ns           6.9 ns
 host_*                      6.7 ns         10 ns           6.2 ns
 apb_*                       10 ns          10 ns           14.6 ns
 rst_n                       10 ns          10 ns           2.9 ns (recovery)
-scan_*, test_mode           static         10 ns           29.6 ns (shift)
+scan_in, scan_out           10 ns          10 ns           2.9 ns
+scan_en, test_mode          static         10 ns           29.6 ns (shift)
 ==========================  =============  ==============  =======================
 
 The inside figure is the period less the delay and the setup uncertainty. Every
@@ -751,7 +752,9 @@ the reset synchronizers' test bypass does not lie in front of every reset pin,
 and leaves scan_en free so that the flow also repairs the paths through the
 scan controls. These are timed at 0 ns input and output delay against clk,
 which is tighter than the shift mode's 10 ns in 40 ns. Sign-off uses only the
-func mode, with scan_en and test_mode held at 0, and the shift mode.
+func mode, with scan_en and test_mode held at 0, and the shift mode. The chain
+ports keep 10 ns in every mode, because the timer checks the scan data pins in
+func mode too.
 
 9.3 Paths across the die
 ------------------------
@@ -798,6 +801,8 @@ part_ready                               out    10.9 ns   2.0 ns     Registered
 evt_*, rx_level, stall, idle             out    10.9 ns   2.0 ns     Registered
 hold                                     in     4.5 ns    8.4 ns     Self-test register at the center
 rst_n                                    in     5.0 ns    7.9 ns     Synchronized reset, top reset tree
+scan_in (func)                           in     10.5 ns   2.4 ns     Top budget 10 ns plus 0.5 ns from the pin beside it
+scan_out (func)                          out    10.9 ns   2.0 ns     Registered, pin beside the partition
 scan_in, scan_out, scan_en (shift)       both   13.0 ns   26.6 ns    Top budget 10 ns plus 3 ns of wire, 40 ns period
 =======================================  =====  ========  =========  ===================================================
 
@@ -896,14 +901,18 @@ The top-level pins are placed as in the following table.
 =====  ====  ============================================  ==========================
 Edge   Pins  Interfaces                                    Position
 =====  ====  ============================================  ==========================
-West   139   ch0_* (70), seq0_* (69)                       Mid-height, beside u_chan0
-East   139   ch1_* (70), seq1_* (69)                       Mid-height, beside u_chan1
+West   143   ch0_* (70), seq0_* (69), scan chains 0 and 1  Mid-height, beside u_chan0
+East   143   ch1_* (70), seq1_* (69), scan chains 2 and 3  Mid-height, beside u_chan1
 North  155   host_*                                        Spread over c1, c2 and c3
 South  83    apb_*                                         Over c1'
 South  84    cmd_* (73), cpl_* (11)                        Over c2'
-South  36    scan_en, scan_in, scan_out, test_mode,        Over c3'
+South  28    scan_en, scan chains 4 to 15, test_mode,     Over c3'
              clk, rst_n
 =====  ====  ============================================  ==========================
+
+After global placement each port's buffer is moved to the core edge beside its
+pin, so that the board's driver sees only the pin's own wire, and repair then
+sizes the buffer for the run to the logic.
 
 10.5 Channel tracks
 -------------------
@@ -923,7 +932,7 @@ c2       52 host, 22 port 1 ties of B1 and B2              74    24%
 c3       51 host, 32 control of B2 and B3                  83    27%
 c1'      83 APB, 32 control of B4 and B5                   115   38%
 c2'      84 command and completion, 22 port 1 ties         106   35%
-c3'      36 scan, test, clock and reset, 32 control        68    22%
+c3'      28 scan, test, clock and reset, 32 control        60    20%
 =======  ================================================  ====  =====
 
 The busiest channel, c1', stays under the 152 nets that half the free tracks

@@ -7,9 +7,10 @@ include  = "signoff/dpm.limits.toml"
 design   = "design.json"
 patience = 4
 
-# A stage's database can be judged while working: -D stage=4_1_cts
+# The routed top after its repair round (make top-closure); a stage's
+# database can be judged while working: -D results=... -D stage=4_1_cts
 [vars]
-results = "build/dpm/results/sky130hd/dpm/base"
+results = "build/dpm/results/sky130hd/dpm/closure"
 stage   = "6_final"
 
 [files]

@@ -81,46 +81,23 @@ lassign [pin_location [input_iterm $flop_buffer]] root_x root_y
 # ------------------------------------------------------------------
 
 # A leaf whose registers lie far apart is cut at the median of its longer
-# side until each part spans at most leaf_span (half perimeter). The
-# builder leaves such leaves where it hung registers on an upper level:
+# side (cut_leaf) until each part spans at most leaf_span (half perimeter).
+# The builder leaves such leaves where it hung registers on an upper level:
 # one on the APB gate spanned 1.2 mm.
 set ::split_count 0
 proc split_leaf {leaf limit} {
-  set block  [ord::get_db_block]
-  set points {}
+  set xs {}
+  set ys {}
   foreach iterm [sink_iterms [output_net $leaf]] {
     lassign [$iterm getAvgXY] found x y
-    lappend points [list $x $y $iterm]
+    lappend xs $x
+    lappend ys $y
   }
-  set xs [lmap point $points {lindex $point 0}]
-  set ys [lmap point $points {lindex $point 1}]
-  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $points] < 2 || $width + $height <= $limit} {
+  if {[llength $xs] < 2 || [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] <= $limit} {
     return [list $leaf]
   }
-
-  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $points]
-  set half   [expr {[llength $sorted] / 2}]
-  set name   "[$leaf getName]_split_[incr ::split_count]"
-  set other  [odb::dbInst_create $block [$leaf getMaster] $name]
-  set net    [odb::dbNet_create $block ${name}_net]
-  $net setSigType CLOCK
-  [output_iterm $other] connect $net
-  foreach {inst part} [list $leaf [lrange $sorted 0 [expr {$half - 1}]] $other [lrange $sorted $half end]] {
-    set sum_x 0
-    set sum_y 0
-    foreach point $part {
-      lassign $point x y iterm
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-      if {$inst eq $other} {
-        $iterm disconnect
-        $iterm connect $net
-      }
-    }
-    place_cell $inst [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]
-  }
+  set other [cut_leaf $leaf "[$leaf getName]_split_[incr ::split_count]"]
   return [concat [split_leaf $leaf $limit] [split_leaf $other $limit]]
 }
 

@@ -78,3 +78,45 @@ proc pin_location {iterm} {
   set block [ord::get_db_block]
   return [list [$block dbuToMicrons $x] [$block dbuToMicrons $y]]
 }
+
+# Cuts a leaf's registers at the median of their longer side. The far half
+# goes to a new cell of the same master, on the same input net if the leaf
+# has one, and each cell moves to the centre of its registers.
+proc cut_leaf {leaf name} {
+  set block  [ord::get_db_block]
+  set points {}
+  foreach iterm [sink_iterms [output_net $leaf]] {
+    lassign [$iterm getAvgXY] found x y
+    lappend points [list $x $y $iterm]
+  }
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $points]
+  set half   [expr {[llength $sorted] / 2}]
+  set other  [odb::dbInst_create $block [$leaf getMaster] $name]
+  set net    [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [output_iterm $other] connect $net
+  set from [[input_iterm $leaf] getNet]
+  if {$from ne "NULL"} {
+    [input_iterm $other] connect $from
+  }
+  foreach {inst part} [list $leaf [lrange $sorted 0 [expr {$half - 1}]] $other [lrange $sorted $half end]] {
+    set sum_x 0
+    set sum_y 0
+    foreach point $part {
+      lassign $point x y iterm
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      if {$inst eq $other} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    place_cell $inst [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]
+  }
+  return $other
+}

@@ -12,7 +12,9 @@ source [file join [file dirname [file normalize [info script]]] channel_clear.tc
 # Global placement pulls each port's buffer toward its logic, so the board's
 # weak driver at the pin (buf_2) drives the long wire: scan_in[1] took
 # 0.66 ns to reach u_chan0 so. Each buffer moves to the core edge beside its
-# pin, and the run to the logic is left to the buffer and to repair.
+# pin, and the run to the logic is left to the buffer and to repair. Timing
+# driven placement may have put one of its own buffers in place of the port
+# buffer (seen on a chain output), so any buffer alone on a port's net moves.
 set block [ord::get_db_block]
 set core  [$block getCoreArea]
 set moved 0
@@ -22,7 +24,7 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set inst [[lindex [$net getITerms] 0] getInst]
-  if {![regexp {^(input|output)[0-9]+$} [$inst getName]]} {
+  if {![regexp {__(buf|clkbuf)_[0-9]+$} [[$inst getMaster] getName]]} {
     continue
   }
   set box    [$bterm getBBox]

@@ -169,19 +169,20 @@ top-closure: top-finish
 # checks of what the command does not measure. The partition is signed off
 # while the top is built; the top's run reads the partition's report. A
 # level's verdict other than SIGNOFF PASS is recorded and the run goes on,
-# so that every check reports.
+# so that every check reports. Each run writes its figures to
+# runs/signoff.csv, to be committed with the run's record.
 OWN_CHECKS = scan-sim reset-sim flat-timing flat-clock idle-power ir-total utilization gated-flat
 VERDICTS   = $(ROOT)/build/verdicts
 
 chan-signoff: chan-finish
 	mkdir -p $(VERDICTS)
-	signoff run signoff/dpm_chan.toml -j 4 > $(VERDICTS)/dpm_chan.log 2>&1 \
+	signoff run signoff/dpm_chan.toml -j 4 --record > $(VERDICTS)/dpm_chan.log 2>&1 \
 	  && echo pass > $(VERDICTS)/dpm_chan || echo fail > $(VERDICTS)/dpm_chan
 	tail -3 $(VERDICTS)/dpm_chan.log
 
 top-signoff: top-closure chan-signoff
 	mkdir -p $(VERDICTS)
-	signoff run signoff/dpm.toml -j $(THREADS) > $(VERDICTS)/dpm.log 2>&1 \
+	signoff run signoff/dpm.toml -j $(THREADS) --record > $(VERDICTS)/dpm.log 2>&1 \
 	  && echo pass > $(VERDICTS)/dpm || echo fail > $(VERDICTS)/dpm
 	tail -3 $(VERDICTS)/dpm.log
 

@@ -27,6 +27,11 @@ R010  dpm                         clock tree, repair    +0.08     0          +0.
 R010  dpm                         global route          +0.04     0          +0.15      0         --     282,157
 R010  dpm                         GDS, full sign-off    -2.09     -6.79      +0.14      0         0      290,385
 R011  dpm                         global route          +0.06     0          +0.15      0         --     --
+R012  dpm (trial)                 global route          -0.10     -0.2       +0.15      0         --     --
+R012  dpm_chan                    GDS, SIGNOFF PASS     +0.03     0          +0.16      0         0      98,025
+R012  dpm                         clock tree, repair    +0.13     0          +0.15      --        --     291,630
+R012  dpm                         global route          +0.05     0          +0.15      0         --     302,035
+R012  dpm                         GDS, full sign-off    +0.11     0          +0.14      0         0      310,870
 ====  ==========================  ====================  ========  =========  =========  ========  =====  ===========
 
 A dash means the stage that gives the figure was not reached. R004's partition
@@ -39,7 +44,10 @@ ff_n40C_1v95), and its area is the flow's final report. R010's top rows count th
 level's own standard cells; its sign-off row has sign-off's figures (setup and
 its TNS at ss_100C_1v60 in func mode, all on scan ports, hold at ff_n40C_1v95,
 cell area as sign-off counts it). R011 is R010 rebuilt from the fixed RTL,
-stopped after global routing. R006 and R007 were stopped after the third routing pass, too early (R006 says
+stopped after global routing. R012 is the first run of ``make signoff`` as one
+command; its trial row is the top against R010's partition views, with the
+trial's own TNS, and its sign-off rows have sign-off's figures, as for R009 and
+R010. R006 and R007 were stopped after the third routing pass, too early (R006 says
 why). R003's partition
 figures after its tree are the flow's report from before its post-tree repair
 (the repair did not exist yet); R003 explains them.

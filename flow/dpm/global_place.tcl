@@ -15,8 +15,11 @@ source [file join [file dirname [file normalize [info script]]] channel_clear.tc
 # pin, and the run to the logic is left to the buffer and to repair. Timing
 # driven placement may have put one of its own buffers in place of the port
 # buffer (seen on a chain output), so any buffer alone on a port's net moves.
-set block [ord::get_db_block]
-set core  [$block getCoreArea]
+# Port buffering may choose a delay cell (278 of them in R012); each
+# becomes buf_4, and hold repair adds delay only where hold needs it.
+set block       [ord::get_db_block]
+set core        [$block getCoreArea]
+set port_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
 set moved 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -24,7 +27,7 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set inst [[lindex [$net getITerms] 0] getInst]
-  if {![regexp {__(buf|clkbuf)_[0-9]+$} [[$inst getMaster] getName]]} {
+  if {![regexp {__(buf|clkbuf|clkdlybuf4s[0-9]+|dlygate4sd[0-9])_[0-9]+$} [[$inst getMaster] getName]]} {
     continue
   }
   set box    [$bterm getBBox]
@@ -35,6 +38,9 @@ foreach bterm [$block getBTerms] {
   set x [expr {min(max($x, [$core xMin]), [$core xMax] - $width)}]
   set y [expr {min(max($y, [$core yMin]), [$core yMax] - $height)}]
   $inst setLocation $x $y
+  if {[regexp {__(clkdlybuf4s[0-9]+|dlygate4sd[0-9])_[0-9]+$} [[$inst getMaster] getName]]} {
+    $inst swapMaster $port_buffer
+  }
   incr moved
 }
 puts "global_place: $moved port buffers moved beside their pins"

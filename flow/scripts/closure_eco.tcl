@@ -70,6 +70,30 @@ foreach leaf [dict keys $drivers] {
 }
 puts "closure_eco: [llength $cut] clock leaves cut"
 
+# Port buffers left as delay cells (278 in R012) slow every port path; flat
+# timing showed 0.43 ns too many from seq0_stat_valid to a clock gate in
+# u_chan0, whose timing view has no gating checks. Each becomes buf_4 where
+# its hold slack at the fast corner exceeds what the swap costs.
+set hold_floor 0.25
+set fast_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
+set swapped 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {![regexp {__(clkdlybuf4s[0-9]+|dlygate4sd[0-9])_[0-9]+$} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [get_pins -quiet [$inst getName]/X]
+  if {$output ne "" && [get_property $output slack_min] > $hold_floor} {
+    $inst swapMaster $fast_buffer
+    incr swapped
+  }
+}
+puts "closure_eco: $swapped port buffers from delay cells to buf_4"
+
 # Sign-off's parasitics are exact, so the margins are smaller than the flow's
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing_helper -setup
@@ -144,7 +168,71 @@ while {[check_antennas] && $rounds < 3} {
   detailed_route {*}$route_args
   incr rounds
 }
-check_antennas -report_file $::env(REPORTS_DIR)/6_0_closure_antennas.log
+# A net still over the ratio gets a buffer beside each pin it is reported
+# at, so that pin keeps only a short stub. One net into a partition pin
+# needed it in R012 (met3 side area 21,529 against 18,610 with diodes).
+set report $::env(REPORTS_DIR)/6_0_closure_antennas.log
+if {[check_antennas -report_file $report]} {
+  set sinks {}
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} {
+      lappend sinks $pin
+    }
+  }
+  close $file
+
+  global_route -start_incremental
+  set added {}
+  foreach pin [lsort -unique $sinks] {
+    set slash [string last / $pin]
+    set inst  [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$slash + 1}] end]]}]
+    if {$iterm eq "NULL"} {
+      error "closure_eco: antenna pin $pin not found"
+    }
+    set net     [get_nets [[$iterm getNet] getName]]
+    set sta_pin {}
+    foreach load [get_pins -of_objects $net] {
+      if {[get_full_name $load] eq $pin} {
+        set sta_pin $load
+      }
+    }
+    lassign [$iterm getAvgXY] found x y
+    set name antenna_buffer_[llength $added]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -net $net -load_pins $sta_pin \
+      -location [list [$block dbuToMicrons $x] [$block dbuToMicrons $y]] -buffer_name $name
+    foreach driver [[$iterm getNet] getITerms] {
+      if {[$driver isOutputSignal]} {
+        lappend added [$driver getInst]
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  foreach inst $added {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental
+  detailed_route {*}$route_args
+  puts "closure_eco: [llength $added] buffers ahead of antenna pins"
+}
+check_antennas -report_file $report
 if {![design_is_routed]} {
   error "closure_eco: unrouted nets remain"
 }

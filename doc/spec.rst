@@ -911,8 +911,9 @@ South  28    scan_en, scan chains 4 to 15, test_mode,     Over c3'
 =====  ====  ============================================  ==========================
 
 After global placement each port's buffer is moved to the core edge beside its
-pin, so that the board's driver sees only the pin's own wire, and repair then
-sizes the buffer for the run to the logic.
+pin, so that the board's driver sees only the pin's own wire, and a delay cell
+chosen as a port buffer becomes buf_4. Repair then sizes the buffer for the
+run to the logic, and hold repair adds delay only where hold needs it.
 
 10.5 Channel tracks
 -------------------

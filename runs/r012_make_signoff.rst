@@ -95,11 +95,63 @@ sign-off adds from the partition's own run and R010's did not.
 Closure round
 -------------
 
-The round read sign-off's parasitics of the routed top, cut the one clock
-leaf over 0.24 ns at the slow corner, and repaired with 10% margins::
+The round (``make top-closure``) reads sign-off's parasitics of the routed
+top. Its first form repaired with the flow's margins; on the trial top that
+touched 424 cells and 986 nets, too many for a last round, so the margins
+became 10%. Three further forms ran on R012's routed top, each from the same
+database:
 
-    closure_eco: 1 clock leaves cut
-    [INFO RSZ-0034] Found 2 slew violations.
-    [INFO RSZ-0036] Found 1 capacitance violations.
-    [INFO RSZ-0032] Inserted 12 hold buffers.
-    closure_eco: 14 cells new or changed, 0 removed, 27 nets to route again
+====  =====================================================  ===========================================
+Form  Content                                                Result
+====  =====================================================  ===========================================
+v2    1 clock leaf cut, 269 port buffers from delay cells    1 antenna net left after three diode rounds
+      to buf_4, repair with 10% margins, 17 hold buffers     (met3 into u_chan1/part_entry[4])
+v3    v2 and a buffer beside a pin that diodes cannot fix    antenna, clocks and slack pass; 5 trunk
+                                                             nets open, scan_out[11] still 1.616 ns
+v4    v3 with the trunk's routing rule taken off and a       electrical and slack pass; 1 trunk net
+      repeater on each output port over the slew limit       open, 3 antenna nets
+====  =====================================================  ===========================================
+
+v3's sign-off (commit ac52815's script) passed antenna, clocks (the cut leaf)
+and slack, and every check that ran before it was stopped except these::
+
+    FAIL  routing      opens: 5 of 28796 signal nets open: clock_gate_feed_en_net,
+                       clock_pin_net, clock_gate_feed_es_net, clock_root_0_net,
+                       clock_root_1_net
+    FAIL  lvs          the same 5 nets in 2 pieces each
+    FAIL  parasitics   the same 5 nets without full parasitics
+    OPEN  electrical   slew 1.616 ns on scan_out[11]
+
+The five are the trunk's nets with the double-width rule. The router rerouted
+them in its incremental passes, although no cell on them changed, and left
+each in two pieces; a trial of the antenna step alone on v2's result stopped
+on the same nets (DRT-0206, checkConnectivity). repair_design did not treat
+the port scan_out[11], whose slew the timer reports at the port only. The
+run was stopped during DRC, and the own checks that read its extraction
+(flat timing and flat insertion) refused the partial parasitics.
+
+v4 (the committed script) put repeaters on scan_out[11] and scan_out[6]. Its
+diode rounds left 2 nets, and the buffers beside their pins left 3 others.
+``signoff run --only parasitics,routing,antenna,electrical,clocks,slack,lvs``
+on it gave::
+
+    FAIL  antenna      3 nets: chan_level[2] on met3 (563 of 400),
+                       crc_entry[2] on met5 (21967 of 17901), u_xbar/net7154
+                       on met2 (761 of 400)
+    FAIL  parasitics   clock_gate_feed_en_net without full parasitics
+    PASS  electrical   (only the stale pending row failed)
+    PASS  slack        (only the stale pending row failed)
+
+Taking the double-width rule off left one of the five trunk nets open instead
+of five. The rest of that run had not ended when this record was written.
+The round therefore stays outside ``make signoff``, and signoff/pending keeps
+R012's misses of the flow's own routed top. The partition's rows in
+runs/signoff.csv are still R009's, and the top's R010's: R012's runs were made
+without --record, which ``make signoff`` now passes.
+
+What was not checked
+--------------------
+
+The repair round's results were not judged by DRC, and v4's LVS, routing and
+clock checks had not ended. Flat timing and flat insertion did not run on
+either round's result, since their extraction lacked the open trunk nets.

@@ -7,10 +7,10 @@ include  = "signoff/dpm.limits.toml"
 design   = "design.json"
 patience = 4
 
-# The routed top after its repair round (make top-closure); a stage's
-# database can be judged while working: -D results=... -D stage=4_1_cts
+# A stage's database can be judged while working: -D stage=4_1_cts; the
+# repair round's result with -D results=build/dpm/results/sky130hd/dpm/closure
 [vars]
-results = "build/dpm/results/sky130hd/dpm/closure"
+results = "build/dpm/results/sky130hd/dpm/base"
 stage   = "6_final"
 
 [files]

@@ -15,6 +15,16 @@ load_design 6_0_routed.odb 6_0_routed.sdc
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
+# The router's incremental passes left nets of the trunk's double-width
+# rule partly routed (five nets without full parasitics in R012), so the
+# rule is taken off; a trunk net the router touches is then rerouted at
+# the default width.
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
 # ------------------------------------------------------------------
 # Parasitics
 # ------------------------------------------------------------------
@@ -96,6 +106,33 @@ puts "closure_eco: $swapped port buffers from delay cells to buf_4"
 
 # Sign-off's parasitics are exact, so the margins are smaller than the flow's
 repair_design -slew_margin 10 -cap_margin 10 -verbose
+
+# repair_design leaves output ports over the slew limit (scan_out[11] in
+# R012, 1.62 ns at 2.3 mm from its driver); each gets a repeater halfway
+set port_slew [expr {0.9 * 1.5}]
+foreach port [all_outputs] {
+  if {[get_property $port slew_max_rise] < $port_slew && [get_property $port slew_max_fall] < $port_slew} {
+    continue
+  }
+  set bterm  [$block findBTerm [get_full_name $port]]
+  set driver ""
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  set net [get_nets -of_objects [get_pins -of_objects [get_cells [[$driver getInst] getName]] -filter "direction == output"]]
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 4 + $driver_x / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 4 + $driver_y / 2}]
+  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net $net \
+    -location [list [$block dbuToMicrons $x] [$block dbuToMicrons $y]] -buffer_name port_repeater
+  puts "closure_eco: repeater on [get_full_name $port]"
+}
 repair_timing_helper -setup
 repair_timing_helper -hold
 

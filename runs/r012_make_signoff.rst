@@ -46,7 +46,7 @@ slack::
      1.1735   13.1231 v hold1111/X (sky130_fd_sc_hd__dlygate4sd3_1)
      0.3952   13.5183 v input113/X (sky130_fd_sc_hd__clkdlybuf4s15_1)
 
-Detailed routing took 19 minutes (six passes to 0, and no antenna violation
+Detailed routing took 19 minutes (seven passes to 0, one antenna round, and no antenna violation
 after it). ``signoff run signoff/dpm_chan.toml``: SIGNOFF PASS, 28 checks.
 
 Top level
@@ -139,11 +139,12 @@ on it gave::
                        crc_entry[2] on met5 (21967 of 17901), u_xbar/net7154
                        on met2 (761 of 400)
     FAIL  parasitics   clock_gate_feed_en_net without full parasitics
-    PASS  electrical   (only the stale pending row failed)
-    PASS  slack        (only the stale pending row failed)
+    FAIL  routing      1 net open: clock_gate_feed_en_net; 2 met4 Min_Area
+                       markers on the same net
+    pass  electrical, slack and clocks (only their stale pending rows failed)
 
 Taking the double-width rule off left one of the five trunk nets open instead
-of five. The rest of that run had not ended when this record was written.
+of five. Its LVS had not ended when this record was written.
 The round therefore stays outside ``make signoff``, and signoff/pending keeps
 R012's misses of the flow's own routed top. The partition's rows in
 runs/signoff.csv are still R009's, and the top's R010's: R012's runs were made
@@ -152,6 +153,6 @@ without --record, which ``make signoff`` now passes.
 What was not checked
 --------------------
 
-The repair round's results were not judged by DRC, and v4's LVS, routing and
-clock checks had not ended. Flat timing and flat insertion did not run on
+The repair round's results were not judged by DRC, and v4's LVS had not
+ended. Flat timing and flat insertion did not run on
 either round's result, since their extraction lacked the open trunk nets.

@@ -24,7 +24,7 @@ TOP_RESULT  = $(TOP_WORK)/results/sky130hd/dpm/base
 
 .PHONY: all test bench model-test early floorplan-check gated-check model platform \
         chan-place chan-cts chan-abstract chan-finish top-synth top-floorplan top-place place \
-        top-cts top-route top-finish top-closure channel-check chan-signoff top-signoff signoff \
+        top-cts top-route top-finish top-closure closure-round channel-check chan-signoff top-signoff signoff \
         floorplan-check clean
 
 all: place
@@ -36,15 +36,18 @@ all: place
 # The CI test command
 test: bench model-test early floorplan-check gated-check
 
+# Before routing, the top's checks read the flow's own results
+TOP_BASE = -D results=build/dpm/results/sky130hd/dpm/base
+
 bench:
-	signoff run signoff/dpm.toml --only lock,design,bench,coverage,mutants
+	signoff run signoff/dpm.toml $(TOP_BASE) --only lock,design,bench,coverage,mutants
 
 model-test:
 	python3 -m pytest -q tests/test_model.py
 
 early: place
 	signoff run signoff/dpm_chan.toml --early $(CHAN_RESULT)/3_place.odb
-	signoff run signoff/dpm.toml --early $(TOP_RESULT)/3_3_place_gp.odb
+	signoff run signoff/dpm.toml $(TOP_BASE) --early $(TOP_RESULT)/3_3_place_gp.odb
 
 floorplan-check: place
 	openroad -python -no_init -exit flow/scripts/check_floorplan.py $(TOP_RESULT) flow/dpm/pin_order.cfg signoff/pending \
@@ -144,13 +147,19 @@ top-finish: top-route
 	$(TOP_FLOW) do-finish do-gds
 
 # Repair round on the routed top (closure_eco.tcl) in the flow variant
-# closure, against sign-off's own extraction of the routed top. It is not
-# yet part of make signoff: its router still breaks a net of the clock trunk.
+# closure, against sign-off's own extraction of the routed top. Sign-off
+# and the own checks judge its result.
 CLOSURE_RESULT = $(TOP_WORK)/results/sky130hd/dpm/closure
 CLOSURE_TIMING = $(ROOT)/build/signoff/dpm_before_closure
 
 top-closure: top-finish
-	signoff run signoff/dpm.toml -D results=build/dpm/results/sky130hd/dpm/base --only slack \
+	$(MAKE) --no-print-directory closure-round
+
+# The round alone, on the routed top that build/ holds. A level's targets
+# above rewrite the partition's views, and the flow then synthesises the
+# top again, so a later round on a routed top starts here.
+closure-round:
+	signoff run signoff/dpm.toml $(TOP_BASE) --only slack \
 	  --out $(CLOSURE_TIMING) -j $(THREADS) || true
 	mkdir -p $(CLOSURE_RESULT)
 	cp $(TOP_RESULT)/6_final.odb $(CLOSURE_RESULT)/6_0_routed.odb
@@ -180,7 +189,7 @@ chan-signoff: chan-finish
 	  && echo pass > $(VERDICTS)/dpm_chan || echo fail > $(VERDICTS)/dpm_chan
 	tail -3 $(VERDICTS)/dpm_chan.log
 
-top-signoff: top-finish chan-signoff
+top-signoff: top-closure chan-signoff
 	mkdir -p $(VERDICTS)
 	signoff run signoff/dpm.toml -j $(THREADS) --record > $(VERDICTS)/dpm.log 2>&1 \
 	  && echo pass > $(VERDICTS)/dpm || echo fail > $(VERDICTS)/dpm

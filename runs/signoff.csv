@@ -33,20 +33,20 @@ dpm_chan,bench_formatter_stall_cycles,0
 dpm_chan,bench_host_rate,0.9989
 dpm_chan,bench_idle_end_ns,146747
 dpm_chan,bench_idle_start_ns,126746
-dpm_chan,bench_load_end_ns,125240
-dpm_chan,bench_load_start_ns,15900.8
+dpm_chan,bench_load_end_ns,125253
+dpm_chan,bench_load_start_ns,15914.1
 dpm_chan,bench_selftest_boundary_offset,5
 dpm_chan,bench_selftest_cycles,7174
 dpm_chan,bench_track_depth,16
-dpm_chan,cell_area_um2,97687.4
+dpm_chan,cell_area_um2,98025.3
 dpm_chan,core_area_um2,161924
 dpm_chan,die_area_um2,169475
 dpm_chan,excepted_endpoints,0
 dpm_chan,exceptions,2
-dpm_chan,hold_slack_ns,0.1606
+dpm_chan,hold_slack_ns,0.155647
 dpm_chan,period_ns,13.333
-dpm_chan,power_mw,6.32016
-dpm_chan,setup_slack_ns,0.244395
+dpm_chan,power_mw,6.36001
+dpm_chan,setup_slack_ns,0.03452
 dpm_chan,synth_cells,8518
 dpm_chan,timed_endpoints,10104
-dpm_chan,wire_length_um,327890
+dpm_chan,wire_length_um,331013

@@ -159,6 +159,50 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------
+# Leaf slew
+# ------------------------------------------------------------------
+
+# Sign-off limits the registers' clock slew to 150 ps at the typical
+# corner, which is 0.22 to 0.26 ns at the slow one on this tree. R012's
+# routed top had one APB leaf at 163.9 ps: its registers carried 182 fF
+# of routed wire. On placement parasitics a leaf whose registers see more
+# than leaf_slew at the slow corner takes the largest leaf inverter, or,
+# if it has it, is cut in two.
+set leaf_slew   0.19
+set leaf_master [tree_master large_leaf]
+set leaf_fixes  0
+for {set round 0} {$round < 4} {incr round} {
+  set drivers [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew <= $leaf_slew} {
+      continue
+    }
+    set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+    if {$driver ne ""} {
+      dict set drivers [sta::sta_to_db_inst [get_cells -of_objects $driver]] 1
+    }
+  }
+  if {[dict size $drivers] == 0} {
+    break
+  }
+  foreach leaf [dict keys $drivers] {
+    set master [[$leaf getMaster] getName]
+    if {[regexp {__clkinv_[0-9]+$} $master] && $master ne [$leaf_master getName]} {
+      $leaf swapMaster $leaf_master
+    } elseif {[regexp {__(clkinv|clkbuf|buf|inv)_[0-9]+$} $master] &&
+              [llength [sink_iterms [output_net $leaf]]] >= 2} {
+      cut_leaf $leaf "[$leaf getName]_slew_$leaf_fixes"
+    } else {
+      continue
+    }
+    incr leaf_fixes
+  }
+  estimate_parasitics -placement
+}
+puts "clock_balance: $leaf_fixes leaves upsized or cut for slew"
+
+# ------------------------------------------------------------------
 # SRAM clocks against their bank registers
 # ------------------------------------------------------------------
 

@@ -66,3 +66,10 @@ export CTS_CLUSTER_SIZE     = 40
 export CTS_CLUSTER_DIAMETER = 120
 export PRE_CTS_TCL          = $(PROJECT_ROOT)/flow/dpm/clock_trunk.tcl
 export POST_CTS_TCL         = $(PROJECT_ROOT)/flow/dpm/clock_balance.tcl
+
+# ------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------
+
+# A second antenna repair after global routing, with margin
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/dpm/global_route.tcl

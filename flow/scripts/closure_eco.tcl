@@ -15,10 +15,47 @@ load_design 6_0_routed.odb 6_0_routed.sdc
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
-# The router's incremental passes left nets of the trunk's double-width
-# rule partly routed (five nets without full parasitics in R012), so the
-# rule is taken off; a trunk net the router touches is then rerouted at
-# the default width.
+# The clock trunk: the nets of the trunk's double-width rule and the nets
+# driven by the trunk's own cells (clock_trunk.tcl, clock_balance.tcl).
+# On R012's routed top, rounds that resized or moved cells on these nets
+# left trunk nets in pieces, so the round keeps them whole: their drivers
+# and loads are held (dont_touch, and locked in legalisation), and no leaf
+# is cut on them.
+set trunk_nets [dict create]
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    dict set trunk_nets [$net getName] $net
+  }
+}
+foreach inst [$block getInsts] {
+  if {[regexp {^clock_(pin|trunk_|root_|partition_|gate_feed_|feed_delay_|flops$)} [$inst getName]]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$iterm isOutputSignal]} {
+        dict set trunk_nets [$net getName] $net
+      }
+    }
+  }
+}
+set trunk_cells [dict create]
+dict for {name net} $trunk_nets {
+  foreach iterm [$net getITerms] {
+    dict set trunk_cells [[$iterm getInst] getName] [$iterm getInst]
+  }
+}
+if {[dict size $trunk_nets] > 0} {
+  set_dont_touch [get_nets [dict keys $trunk_nets]]
+}
+foreach name [dict keys $trunk_cells] {
+  if {![[[dict get $trunk_cells $name] getMaster] isBlock]} {
+    set_dont_touch [get_cells $name]
+  }
+}
+puts "closure_eco: [dict size $trunk_nets] trunk nets and [dict size $trunk_cells] cells on them held"
+
+# With the trunk's rule in place, the router's incremental passes left all
+# five of its nets in pieces on R012's top; without it, one. The rule is
+# taken off for the round; untouched wires keep their double width.
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
     $net setNonDefaultRule NULL
@@ -73,6 +110,9 @@ foreach pin [all_registers -clock_pins] {
   }
 }
 foreach leaf [dict keys $drivers] {
+  if {[dict exists $trunk_cells [$leaf getName]]} {
+    continue
+  }
   if {[regexp {__(clkinv|clkbuf|buf|inv)_[0-9]+$} [[$leaf getMaster] getName]] &&
       [llength [sink_iterms [output_net $leaf]]] >= 2} {
     lappend cut [cut_leaf $leaf closure_leaf_[llength $cut]]
@@ -198,18 +238,15 @@ if {[dict size $touched] > 0} {
   detailed_route {*}$route_args
 }
 
-# Antenna misses left by the flow, and rerouted long nets, get diodes
-set rounds 0
-while {[check_antennas] && $rounds < 3} {
-  repair_antennas
-  detailed_route {*}$route_args
-  incr rounds
-}
-# A net still over the ratio gets a buffer beside each pin it is reported
-# at, so that pin keeps only a short stub. One net into a partition pin
-# needed it in R012 (met3 side area 21,529 against 18,610 with diodes).
+# Antenna misses left by the flow, and rerouted long nets, get diodes; a
+# net still over the ratio then gets a buffer beside each pin it is
+# reported at, so that pin keeps only a short stub. One net into a
+# partition pin needed it in R012 (met3 side area 21,529 against 18,610
+# with diodes). Each reroute can put other long nets over the ratio (the
+# buffers' pass left two in R012's trial), so the two steps repeat.
 set report $::env(REPORTS_DIR)/6_0_closure_antennas.log
-if {[check_antennas -report_file $report]} {
+proc antenna_buffers {report trunk_nets route_args} {
+  set block [ord::get_db_block]
   set sinks {}
   set file [open $report]
   foreach line [split [read $file] "\n"] {
@@ -228,6 +265,10 @@ if {[check_antennas -report_file $report]} {
     if {$iterm eq "NULL"} {
       error "closure_eco: antenna pin $pin not found"
     }
+    if {[dict exists $trunk_nets [[$iterm getNet] getName]]} {
+      puts "closure_eco: antenna pin $pin is on the trunk, left to diodes"
+      continue
+    }
     set net     [get_nets [[$iterm getNet] getName]]
     set sta_pin {}
     foreach load [get_pins -of_objects $net] {
@@ -236,7 +277,7 @@ if {[check_antennas -report_file $report]} {
       }
     }
     lassign [$iterm getAvgXY] found x y
-    set name antenna_buffer_[llength $added]
+    set name antenna_buffer_[incr ::antenna_buffer_count]
     insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -net $net -load_pins $sta_pin \
       -location [list [$block dbuToMicrons $x] [$block dbuToMicrons $y]] -buffer_name $name
     foreach driver [[$iterm getNet] getITerms] {
@@ -245,6 +286,7 @@ if {[check_antennas -report_file $report]} {
       }
     }
   }
+  set locked {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added $inst] < 0} {
       $inst setPlacementStatus LOCKED
@@ -268,6 +310,19 @@ if {[check_antennas -report_file $report]} {
   global_route -end_incremental
   detailed_route {*}$route_args
   puts "closure_eco: [llength $added] buffers ahead of antenna pins"
+}
+
+set ::antenna_buffer_count 0
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  set diode_rounds 0
+  while {[check_antennas] && $diode_rounds < 2} {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr diode_rounds
+  }
+  if {[check_antennas -report_file $report]} {
+    antenna_buffers $report $trunk_nets $route_args
+  }
 }
 check_antennas -report_file $report
 if {![design_is_routed]} {

@@ -677,7 +677,12 @@ The partition's share grew from 1.3 ns to 1.4 ns when its clock port got a
 buffer (run R009), and the inverter pair on each branch, which replaced two
 buffers, took 0.5 ns off the segment after the root. Below the root each gate
 gets an inverter and trunk buffers that feed the builder's leaf clusters through
-inverters sized by their load, as inside the partition. The top-level registers
+inverters sized by their load, as inside the partition. A leaf whose registers
+span more than 250 um is cut at the median of its longer side. A leaf whose
+registers see more than 0.19 ns of clock slew at ss_100C_1v60 on placement
+parasitics then gets the largest leaf inverter, or is cut in two if it has it,
+because the limit of 150 ps at tt_025C_1v80 is 0.22 to 0.26 ns at the slow
+corner on this tree and routed leaves carry more wire. The top-level registers
 are then balanced to the partition registers' mean arrival (the partition pin's
 arrival plus the mean of the view's minimum and maximum clock tree path), first
 by a buffer stage ahead of all gates and then by small delay buffers ahead of

@@ -122,9 +122,12 @@ puts "closure_eco: [llength $cut] clock leaves cut"
 
 # Port buffers left as delay cells (278 in R012) slow every port path; flat
 # timing showed 0.43 ns too many from seq0_stat_valid to a clock gate in
-# u_chan0, whose timing view has no gating checks. Each becomes buf_4 where
-# its hold slack at the fast corner exceeds what the swap costs.
-set hold_floor 0.25
+# u_chan0, whose timing view has no gating checks. Placement now makes them
+# buf_4, so a delay cell here is mostly a hold buffer. Each becomes buf_4
+# only where its hold slack at the fast corner covers the swap (about
+# 0.3 ns) and the flow's hold margin (0.15 ns), so that hold repair does
+# not put it back.
+set hold_floor 0.5
 set fast_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
 set swapped 0
 foreach bterm [$block getBTerms] {

@@ -176,23 +176,34 @@ foreach port [all_outputs] {
     -location [list [$block dbuToMicrons $x] [$block dbuToMicrons $y]] -buffer_name port_repeater
   puts "closure_eco: repeater on [get_full_name $port]"
 }
-repair_timing_helper -setup
-repair_timing_helper -hold
 
 # Only new, resized and moved cells move in legalisation
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now  [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {[info exists before($name)] && $before($name) eq $now && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+proc legalise {} {
+  upvar #0 before before
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set now  [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[info exists before($name)] && $before($name) eq $now && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+legalise
+global_route -end_incremental
+
+# Timing repair rebuffers along the global routes, and a net that
+# repair_design changed has none until the global router has run again
+# (RSZ-0074 on R013's top), so it repairs in a second incremental pass.
+global_route -start_incremental
+repair_timing_helper -setup
+repair_timing_helper -hold
+legalise
 check_placement -verbose
 
 # ------------------------------------------------------------------

@@ -43,12 +43,12 @@ dict for {name net} $trunk_nets {
     dict set trunk_cells [[$iterm getInst] getName] [$iterm getInst]
   }
 }
-if {[dict size $trunk_nets] > 0} {
-  set_dont_touch [get_nets [dict keys $trunk_nets]]
+dict for {name net} $trunk_nets {
+  $net setDoNotTouch 1
 }
-foreach name [dict keys $trunk_cells] {
-  if {![[[dict get $trunk_cells $name] getMaster] isBlock]} {
-    set_dont_touch [get_cells $name]
+dict for {name inst} $trunk_cells {
+  if {![[$inst getMaster] isBlock]} {
+    $inst setDoNotTouch 1
   }
 }
 puts "closure_eco: [dict size $trunk_nets] trunk nets and [dict size $trunk_cells] cells on them held"
@@ -175,6 +175,50 @@ foreach port [all_outputs] {
   insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net $net \
     -location [list [$block dbuToMicrons $x] [$block dbuToMicrons $y]] -buffer_name port_repeater
   puts "closure_eco: repeater on [get_full_name $port]"
+}
+
+# An output port's path from a register deep in the die ends in long wires
+# (0.66 ns on the last buf_12 stage, 1.1 mm, to scan_out[9] on R013's top),
+# and repair_timing cannot rebuffer a routed net here (RSZ-0075). Each
+# single-load net over long_net on the path of a port that misses setup
+# by the flow's margin gets a repeater at its middle.
+set long_net   800.0
+set repeaters  0
+foreach port [all_outputs] {
+  set end [lindex [find_timing_paths -to $port -path_delay max] 0]
+  if {$end eq "" || [$end slack] * 1e9 >= $::env(SETUP_SLACK_MARGIN)} {
+    continue
+  }
+  set pins [[$end path] pins]
+  for {set index 0} {$index + 1 < [llength $pins]} {incr index 2} {
+    set load   [lindex $pins $index]
+    set driver [sta::sta_to_db_pin [lindex $pins [expr {$index + 1}]]]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isSequential]} {
+      break
+    }
+    set net [$driver getNet]
+    if {[$net isDoNotTouch] || [llength [$net getITerms]] + [llength [$net getBTerms]] != 2} {
+      continue
+    }
+    set sink [sta::sta_to_db_pin $load]
+    if {$sink eq "NULL"} {
+      set box [[$block findBTerm [get_full_name $load]] getBBox]
+      set sink_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set sink_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    } else {
+      lassign [$sink getAvgXY] found sink_x sink_y
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set length [$block dbuToMicrons [expr {abs($sink_x - $driver_x) + abs($sink_y - $driver_y)}]]
+    if {$length <= $long_net} {
+      continue
+    }
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_12 -net [get_nets -of_objects [lindex $pins [expr {$index + 1}]]] \
+      -location [list [$block dbuToMicrons [expr {($sink_x + $driver_x) / 2}]] [$block dbuToMicrons [expr {($sink_y + $driver_y) / 2}]]] \
+      -buffer_name output_repeater_$repeaters
+    puts "closure_eco: repeater on [format %.0f $length] um toward [get_full_name $port]"
+    incr repeaters
+  }
 }
 
 # Only new, resized and moved cells move in legalisation

@@ -370,6 +370,14 @@ proc antenna_buffers {report trunk_nets route_args} {
   puts "closure_eco: [llength $added] buffers ahead of antenna pins"
 }
 
+# Diodes may go on the trunk too: a net that the router touched can need one
+dict for {name net} $trunk_nets {
+  $net setDoNotTouch 0
+}
+dict for {name inst} $trunk_cells {
+  $inst setDoNotTouch 0
+}
+
 set ::antenna_buffer_count 0
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   set diode_rounds 0

@@ -11,7 +11,7 @@ FLOW_HOME    ?= /opt/orfs/flow
 # Inputs, the final results of both levels
 # ------------------------------------------------------------------
 
-TARGET_TOP_DIR   ?= $(TARGETS_ROOT)/build/dpm/results/sky130hd/dpm/closure
+TARGET_TOP_DIR   ?= $(TARGETS_ROOT)/build/dpm/results/sky130hd/dpm/base
 TARGET_CHAN_DIR  ?= $(TARGETS_ROOT)/build/dpm_chan/results/sky130hd/dpm_chan/base
 
 TOP_FINAL_V      ?= $(TARGET_TOP_DIR)/6_final.v

@@ -7,11 +7,10 @@ include  = "signoff/dpm.limits.toml"
 design   = "design.json"
 patience = 4
 
-# The repair round's result is judged; the flow's routed top with
-# -D results=build/dpm/results/sky130hd/dpm/base, a stage's database
-# while working with -D stage=4_1_cts
+# A stage's database can be judged while working: -D stage=4_1_cts; the
+# repair round's result with -D results=build/dpm/results/sky130hd/dpm/closure
 [vars]
-results = "build/dpm/results/sky130hd/dpm/closure"
+results = "build/dpm/results/sky130hd/dpm/base"
 stage   = "6_final"
 
 [files]

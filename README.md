@@ -89,7 +89,7 @@ needs rumur (`apt-get install rumur`), and the model tests need pytest, which
 | `make model` | the Murphi models (about five minutes) |
 | `make place` | partition to clock tree and views, top to global placement |
 | `make chan-finish`, `make top-finish` | a level through routing, fill and GDS |
-| `make top-closure` | the top's repair round on the routed database (flow/scripts/closure_eco.tcl) against sign-off's extraction, to the final views and GDS of the flow variant closure; not yet part of `make signoff` |
+| `make top-closure` | the top's repair round on the routed database (flow/scripts/closure_eco.tcl) against sign-off's extraction, to the final views and GDS of the flow variant closure; not yet part of `make signoff`; `make closure-round` runs the round alone on a routed top in build/ |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run --record` on each (the partition's while the top is built), then the project's own checks (scan shift, four-state reset, flat timing and insertion, idle power, IR drop added, utilization, gated share flat) |
 | `make channel-check` | tracks used in the channels between banks, from the top's global route |
 | `make clean` | removes the flow's build folders |

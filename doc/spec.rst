@@ -911,7 +911,7 @@ East   143   ch1_* (70), seq1_* (69), scan chains 2 and 3  Mid-height, beside u_
 North  155   host_*                                        Spread over c1, c2 and c3
 South  83    apb_*                                         Over c1'
 South  84    cmd_* (73), cpl_* (11)                        Over c2'
-South  28    scan_en, scan chains 4 to 15, test_mode,     Over c3'
+South  28    scan_en, scan chains 4 to 15, test_mode,      Over c3'
              clk, rst_n
 =====  ====  ============================================  ==========================
 

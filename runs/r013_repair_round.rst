@@ -1,5 +1,5 @@
 R013: top rebuilt with the leaf slew guard and antenna margin, then the repair round
-===================================================================================
+====================================================================================
 
 Both levels were rebuilt from synthesis in one checkout on a new machine, with
 the stages run by the Makefile's level targets (``make chan-abstract
@@ -105,7 +105,56 @@ the flow's own top.
 Sign-off
 --------
 
-@SIGNOFF@
+``signoff run signoff/dpm.toml --record`` on the flow's routed top, after the
+partition's second sign-off: SIGNOFF OPEN, 28 checks passing, with antenna
+(6 nets) and slack (the three output ports above) open. DRC took 49 minutes
+at -j 10 and found no marker; LVS is clean with the partition judged by its
+own run. The project's own checks on the same top:
+
+=================  =====================================================================  ======
+Check              Result                                                                 Status
+=================  =====================================================================  ======
+scan-sim           16 of 16 chains flat, 2 of 2 in the partition, 16 of 16 at the top      PASS
+reset-sim          20 control output bits known after reset                               PASS
+flat-timing        func setup at ss_100C_1v60 -0.170 ns (TNS -0.428 ns), scan_in[1] into  OPEN
+                   u_chan0/u_tx/return_data[17] SCD; every path between the levels meets
+flat-clock         clk 3.033 ns, apb_pclk 2.252 ns, SRAM offset 0.108 ns                  PASS
+idle-power         1.99% (0.884 mW idle, 44.4 mW full load)                               PASS
+ir-total           VDD 0.046%, VSS 0.048%                                                 PASS
+utilization        44.04%                                                                 PASS
+gated-flat         99.7% (7,533 of 7,552)                                                 PASS
+=================  =====================================================================  ======
+
+R012's flat miss into u_chan0's ring clock gate is gone: the port buffer
+there is a buf_4. A check of the partition's view showed why the top never
+saw that path. write_timing_model leaves out every input's path into a
+clock gate's enable, which for 18 inputs (ring_host_done[*], stat_valid,
+part_valid, rx_valid, lane_rvalid, scan_en) is the worst path inside the
+partition, by up to 5.2 ns of slack. A view raised by those slack
+differences came out 3 to 5 ns stricter than the partition's own analysis,
+so the views stay as written and only flat timing judges those paths.
+
+The new flat miss is on the chain input of u_chan0 in func mode. The top's
+view-based sign-off gives +0.049 ns at the partition pin, and the partition's
+own run gives +0.035 ns with its 10.5 ns budget, but the hold delay of
+1.55 ns on that input inside the partition leaves less room for the run from
+the die pin than the budget assumes.
+
+Figures before and after, the top (R012 is the flow's top of that run):
+
+=======================  =========================  =========================
+Figure                   R012                       R013
+=======================  =========================  =========================
+Verdict                  SIGNOFF FAIL, 26 passing   SIGNOFF OPEN, 28 passing
+Setup, ss_100C_1v60      +0.111 ns                  -0.061 ns (output ports)
+Hold, ff_n40C_1v95       +0.144 ns                  +0.108 ns
+Clock slew               163.9 ps                   130.7 ps
+Antenna nets             3                          6
+Port slew (electrical)   1.616 ns on scan_out[11]   passes
+Flat setup               -0.430 ns                  -0.170 ns
+Cell area                310,870 um2                313,307 um2
+Detailed routing         66 min                     35 min
+=======================  =========================  =========================
 
 What failed or was not run
 --------------------------

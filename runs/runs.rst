@@ -34,6 +34,10 @@ R012  dpm                         global route          +0.05     0          +0.
 R012  dpm                         GDS, full sign-off    +0.11     0          +0.14      0         0      310,870
 R012  dpm (repair round v3)       sign-off to LVS       +0.02     0          +0.12      --        --     --
 R012  dpm (repair round v4)       partial sign-off      +0.16     0          +0.12      --        --     --
+R013  dpm_chan                    GDS, SIGNOFF PASS     +0.03     0          +0.16      0         0      98,025
+R013  dpm                         global route          +0.06     0          +0.15      0         --     307,164
+R013  dpm                         GDS, full sign-off    -0.06     -0.12      +0.11      0         0      313,307
+R013  dpm (repair round)          partial sign-off      -0.21     -0.64      --         --        --     --
 ====  ==========================  ====================  ========  =========  =========  ========  =====  ===========
 
 A dash means the stage that gives the figure was not reached. R004's partition
@@ -50,7 +54,10 @@ stopped after global routing. R012 is the first run of ``make signoff`` as one
 command; its trial row is the top against R010's partition views, with the
 trial's own TNS, and its sign-off rows have sign-off's figures, as for R009 and
 R010. The repair rounds' rows come from sign-off runs that were stopped or
-partial, with the open trunk nets left without parasitics. R006 and R007 were stopped after the third routing pass, too early (R006 says
+partial, with the open trunk nets left without parasitics. R013 rebuilt both
+levels with the level targets of the Makefile; its global-route area leaves
+out the tap cells, as sign-off's cell area does, and its repair-round row is
+sign-off's slack check of a result with two open trunk nets. R006 and R007 were stopped after the third routing pass, too early (R006 says
 why). R003's partition
 figures after its tree are the flow's report from before its post-tree repair
 (the repair did not exist yet); R003 explains them.

@@ -7,24 +7,24 @@ dpm,bench_formatter_stall_cycles,0
 dpm,bench_host_rate,0.9989
 dpm,bench_idle_end_ns,146747
 dpm,bench_idle_start_ns,126746
-dpm,bench_load_end_ns,125240
-dpm,bench_load_start_ns,15900.8
+dpm,bench_load_end_ns,125253
+dpm,bench_load_start_ns,15914.1
 dpm,bench_selftest_boundary_offset,5
 dpm,bench_selftest_cycles,7174
 dpm,bench_track_depth,16
-dpm,cell_area_um2,290385
+dpm,cell_area_um2,313307
 dpm,core_area_um2,6.12551e+06
 dpm,die_area_um2,6.23657e+06
 dpm,excepted_endpoints,192
 dpm,exceptions,10
-dpm,hold_slack_ns,0.136571
+dpm,hold_slack_ns,0.108457
 dpm,max_delays_ns,30
 dpm,period_ns,13.333
-dpm,power_mw,83.6581
-dpm,setup_slack_ns,-2.09166
-dpm,synth_cells,23054
+dpm,power_mw,97.9694
+dpm,setup_slack_ns,-0.061066
+dpm,synth_cells,22861
 dpm,timed_endpoints,27354
-dpm,wire_length_um,2.86308e+06
+dpm,wire_length_um,2.8499e+06
 dpm_chan,bench_apb_access_ns,275
 dpm_chan,bench_ch0_inbound_peak,1
 dpm_chan,bench_ch1_inbound_peak,1

@@ -9,54 +9,55 @@ buffer, checks and generates a CRC-32 per sector, and returns completions in
 submission order. The channel port is hardened once as the partition `dpm_chan` and
 placed twice; everything else is the top level `dpm`.
 
-![Top level routed, run R012](runs/images/r012_top_routed.png)
+![Top level routed, run R013](runs/images/r013_top_routed.png)
 
 ## Status
 
-The design is **not signed off**. `make signoff` has run once as one command,
-from a clean clone of commit 6176977 (run R012): both levels from synthesis to
-GDS, `signoff run` on each in both modes at the three corners, and the
-project's own checks. The partition `dpm_chan` gives SIGNOFF PASS (28 checks).
-The top `dpm` gives SIGNOFF FAIL with 26 checks passing, setup +0.111 ns and
-hold +0.144 ns; its misses are three antenna nets, one APB clock leaf at
-163.9 ps (limit 150 ps), the slew of scan_out[11] (1.616 ns, limit 1.5 ns) and,
-among the own checks, flat timing (-0.43 ns from seq0_stat_valid into a clock
-gate of u_chan0). The repair round on the routed top (`make top-closure`, written after that
-run) cleared the antenna and clock misses in one form and the slew miss in
-another, on the same database. Its router breaks nets of the clock trunk,
-however, so flat timing could not be judged on either result, and the round
-is not yet part of `make signoff` (runs/r012_make_signoff.rst). Every miss
-stands in signoff/pending. The RTL is frozen at commit bc34d70 (tag
-rtl-freeze); from the freeze on, an RTL change needs a reason from a report, a
-review or a failing test, written in its commit and in runs/. The figures below come from the run records in runs/, each of
-which names its commit.
+The design is **not signed off**. In run R013 both levels were rebuilt from
+synthesis on a clean machine with the level targets of the Makefile, from
+commit 569e844, and signed off; `make signoff` did not run as one command.
+The partition `dpm_chan` gives SIGNOFF PASS. The top `dpm` gives
+SIGNOFF OPEN, with 28 checks passing. Its misses are 6 antenna nets left by the flow's diode rounds (five
+of them into pins of u_chan1) and output setup in func mode at ss_100C_1v60,
+-0.061 ns on three scan_out ports whose paths end in about 1.1 mm of wire
+buffers. Among the own checks only flat timing fails, by -0.170 ns from
+scan_in[1] into u_chan0's first scan flop. Each miss stands in
+signoff/pending. R012's clock slew and port slew
+misses are gone (a leaf slew guard after the tree, port buffers beside their
+pins). The repair round on the routed top (`make top-closure`) repaired the
+port paths with repeaters, but its antenna rounds did not converge and left
+two nets of the clock trunk open, so it stays outside `make signoff`
+(runs/r013_repair_round.rst). The RTL is frozen at commit bc34d70 (tag
+rtl-freeze); from the freeze on, an RTL change needs a reason from a report,
+a review or a failing test, written in its commit and in runs/. The figures
+below come from the run records in runs/, each of which names its commit.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Sustained host rate, dual read | at least 0.95 beat per cycle | 0.9989 | bench run test=workload |
 | Mid-sector formatter stalls | none | 0 | bench run test=workload |
-| Size | about 36,000 cells (estimate) | 39,897 at TRACK_DEPTH 16 (synthesis: top 22,861 and 2 x 8,518) | sign-off size check, R012 |
-| Starting utilization | 44% | 44.04% | utilization.py, R012 floorplan |
-| Core aspect | about 1.5:1 | 1.54 (3072.3 x 1993.8 um) | check_floorplan.py, R012 |
-| Flops behind clock gates | at least 90% | 99.7% flat (7,533 of 7,552); 100% in the partition | gated_share.py, R012 final databases |
-| Setup at ss_100C_1v60, 13.333 ns, OCV | met | partition +0.035 ns; top +0.111 ns; flat -0.430 ns (seq0_stat_valid into u_chan0's ring clock gate) | sign-off and flat_timing.tcl, R012 |
-| Hold at ss and ff | met | partition +0.156 ns; top +0.144 ns; flat +0.144 ns at ff_n40C_1v95 | sign-off and flat_timing.tcl, R012 |
-| Clock insertion delay, flat | at most 3.5 ns | 3.028 ns (apb_pclk 2.247 ns; SRAM clock pins within 0.099 ns of their bank registers) | flat_clock.tcl on R012 |
-| Routing congestion | no overflow, channels at most 60% | 0 overflow, busiest channel 29.1% of its tracks (c2') | runs/r012 |
-| Idle power over full-load power | at most 15% | 1.99% (0.88 mW idle, 44.4 mW at full load, standard cells at tt_025C_1v80) | idle_power.py on R012 |
-| Static IR drop per rail, both levels added | 2.5% (1.75% top, 0.75% partition) | VDD 0.046%, VSS 0.048% (top 0.038% and 0.040%, partition 0.008%), with every met5 strap of the top taken as a supply pin | ir_total.py on R012 |
-| DRC, LVS, antennas | clean | partition clean; top DRC clean (0 markers; density not checked) and LVS clean, the partition inside judged by its own run; 3 antenna nets at the top | R012 sign-off |
-| Scan shift, every chain | all chains shift | 16 of 16 flat, 2 of 2 in the partition, 16 of 16 at the top | scan-sim on R012 |
-| Control outputs after reset (four-state) | none unknown | 20 of 20 known | reset-sim on R012 |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | R012 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass; antenna, clocks and electrical miss, and slack and record fail only on a stale pending row and on figures that moved since R010 | R012 |
+| Size | about 36,000 cells (estimate) | 39,897 at TRACK_DEPTH 16 (synthesis: top 22,861 and 2 x 8,518) | sign-off size check, R013 |
+| Starting utilization | 44% | 44.04% | utilization.py, R013 floorplan |
+| Core aspect | about 1.5:1 | 1.54 (3072.3 x 1993.8 um) | sign-off figures, R013 |
+| Flops behind clock gates | at least 90% | 99.7% flat (7,533 of 7,552); 100% in the partition | gated_share.py, R013 final databases |
+| Setup at ss_100C_1v60, 13.333 ns, OCV | met | partition +0.035 ns; top +0.049 ns to registers and partition pins, -0.061 ns at three scan_out ports in func mode; flat -0.170 ns (scan_in[1] into u_chan0's first scan flop) | sign-off and flat_timing.tcl, R013 |
+| Hold at ss and ff | met | partition +0.156 ns; top +0.108 ns; flat +0.121 ns at ff_n40C_1v95 | sign-off and flat_timing.tcl, R013 |
+| Clock insertion delay, flat | at most 3.5 ns | 3.033 ns (apb_pclk 2.252 ns; SRAM clock pins within 0.108 ns of their bank registers) | flat_clock.tcl on R013 |
+| Routing congestion | no overflow, channels at most 60% | 0 overflow, busiest channel 26.7% of its tracks (c2') | channel-check, R013 |
+| Idle power over full-load power | at most 15% | 1.99% (0.88 mW idle, 44.4 mW at full load, standard cells at tt_025C_1v80) | idle_power.py on R013 |
+| Static IR drop per rail, both levels added | 2.5% (1.75% top, 0.75% partition) | VDD 0.046%, VSS 0.048% (top 0.037% and 0.040%, partition 0.008%), with every met5 strap of the top taken as a supply pin | ir_total.py on R013 |
+| DRC, LVS, antennas | clean | partition clean; top DRC clean (0 markers; density not checked) and LVS clean, the partition inside judged by its own run; 6 antenna nets at the top | R013 sign-off |
+| Scan shift, every chain | all chains shift | 16 of 16 flat, 2 of 2 in the partition, 16 of 16 at the top | scan-sim on R013 |
+| Control outputs after reset (four-state) | none unknown | 20 of 20 known | reset-sim on R013 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | R013 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass; antenna (6 nets) and slack (output setup -0.061 ns) are open | R013 |
 
-Open work, in order: a repair round whose router leaves the clock trunk whole
-(with its double-width rule taken off, one trunk net still came out open) and
-whose antenna step converges; a new `make signoff` as one command, which
-also tries the placement hook's buf_4 port buffers against the flat-timing
-miss; then the round inside `make signoff`. The ECOs A and B have not
-started. signoff/pending lists each open item with its figure and cause.
+Open work, in order: a repair round that keeps the clock trunk whole through
+its antenna steps and whose antenna steps converge (on R013 they left 4 nets
+and opened two trunk nets); output setup on the scan_out ports, where the
+chain's last flop lies about 1.7 mm from its pin; flat setup on scan_in[1]
+into u_chan0; then `make signoff` as one command with the round inside it.
+The ECOs A and B have not started. signoff/pending lists each open item with its figure and cause.
 
 ## Layout of the repository
 

@@ -93,9 +93,11 @@ that the result was worse than the flow's own top::
     OPEN  antenna      4 nets
     PASS  electrical   19 of 19
 
-Two nets of the clock trunk came out open again, although the round held them
-through its repairs, so the antenna rounds (diodes on trunk nets, and the
-router's passes after them) must have broken them. The repeaters did shorten
+Two nets of the clock trunk came out open again, although the round held their
+cells through its repairs. Both already carried an antenna diode from the
+flow's own rounds, and R012's open trunk net was clock_gate_feed_en_net too,
+while clock_gate_feed_es_net, which has none, came through whole. The
+router's passes in the round, with the trunk's rule taken off, broke them. The repeaters did shorten
 the port paths (scan_out[8] arrives at 5.82 ns), but with clock_gate_feed_en
 driving 38 fF in place of 148 fF the register that the port budgets take as
 the mean clock arrival moved, and the required time fell by 0.16 ns. The
@@ -160,8 +162,9 @@ What failed or was not run
 --------------------------
 
 - The repair round's antenna steps do not converge, and its router passes
-  still open trunk nets. A round that reroutes only the nets it changes, and
-  checks the trunk's nets afterwards, is the next work.
+  still open trunk nets that carry a diode. Routing the trunk's nets again
+  from their guides inside the round, or a trunk without its double-width
+  rule in the flow, is the next thing to try.
 - The flat-timing miss of R012 was not judged on the repair round's result.
 - Only the top's sign-off and the own checks ran on the flow's top from this
   build; ``make signoff`` as one command did not run.

@@ -109,7 +109,8 @@ endif
 	    openroad -no_init -exit flow/scripts/write_views.tcl > $(CHAN_WORK)/abstract/$$corner.log 2>&1 \
 	    || { tail -20 $(CHAN_WORK)/abstract/$$corner.log; exit 1; }; \
 	done
-	flow/scripts/add_gate_area.sh $(CHAN_WORK)/abstract/dpm_chan.lef $(CHAN_WORK)/abstract/dpm_chan.lef
+	flow/scripts/pin_antenna.py $(CHAN_WORK)/abstract/dpm_chan.lef $(CHAN_WORK)/abstract/dpm_chan.loads \
+	  $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 
 chan-finish: chan-cts
 	$(CHAN_FLOW) route finish

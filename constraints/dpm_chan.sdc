@@ -67,6 +67,10 @@ set center_in     [get_ports {lane_rvalid lane_rdata* ring_host_done* hold scan_
 set chain_in      [get_ports {scan_in*}]
 set register_out  [get_ports {part_ready lane_req_* ring_chan_done* evt_* rx_level* stall idle scan_out*}]
 
+# Chain inputs come from die pins through the top's port buffer, which takes
+# at least 0.1 ns at the fast corner. At 0 ns, hold repair put 1.3 ns of
+# delay cells (slow corner) on each chain input, more than the functional
+# path from the die pin has left.
 if {$mode eq "shift"} {
   # The top's 10 ns plus the run from the die edge, in a 40 ns period
   set every_in  [get_ports -filter "direction == input" {rx_* tx_* stat_* part_* lane_* ring_* hold rst_n scan_en scan_in*}]
@@ -75,6 +79,7 @@ if {$mode eq "shift"} {
   set_input_delay  {*}$core_clock -min 0.0  $every_in
   set_output_delay {*}$core_clock -max 13.0 $every_out
   set_output_delay {*}$core_clock -min 0.0  $every_out
+  set_input_delay  {*}$core_clock -min 0.1  $chain_in
 } else {
   # Formatter and status pins: the top's budget plus the run from the die edge
   set_input_delay  {*}$core_clock -max 5.6  $formatter_in
@@ -100,5 +105,5 @@ if {$mode eq "shift"} {
   # Chain inputs: the top's 10 ns and 0.5 ns from its die pin beside the
   # partition, so that the first scan flop takes what the top leaves
   set_input_delay  {*}$core_clock -max 10.5 $chain_in
-  set_input_delay  {*}$core_clock -min 0.0  $chain_in
+  set_input_delay  {*}$core_clock -min 0.1  $chain_in
 }

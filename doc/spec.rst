@@ -596,8 +596,11 @@ outstanding part is ignored. An APB reset alone stops no traffic.
 --------
 
 The design has full scan with 16 chains, each holding flops of one clock only.
-The chains are stitched by the flow after placement. The following table gives
-their assignment and estimated lengths.
+The chains are stitched by the flow once the pins are placed. Each chain
+follows its flops in horizontal stripes, and starts and ends on the flops of
+its clock nearest its own scan_in and scan_out pins, because those ports keep
+only the rest of the functional cycle beyond their 10 ns budgets. The
+following table gives the assignment and estimated lengths.
 
 =======  ===================  =====  ======================
 Chains   Flops                Clock  Length (estimate)
@@ -814,7 +817,11 @@ scan_in, scan_out, scan_en (shift)       both   13.0 ns   26.6 ns    Top budget 
 In the lane loop, the partition's 2.0 ns out, the top's 6.6 ns and the
 partition's 4.3 ns in add up to the 12.9 ns that the cycle leaves after
 uncertainty. The top's 6.6 ns covers about 2.3 mm of wire and the arbiter,
-estimated at 5.0 ns. All minimum delays are 0 ns.
+estimated at 5.0 ns. All minimum delays are 0 ns except that of scan_in, which
+is 0.1 ns in both modes: the top's port buffer ahead of the partition pin takes
+at least that at the fast corner. With 0 ns, hold repair put 1.3 ns (slow
+corner) of delay cells on each chain input, more than the functional path from
+the die pin has left.
 
 9.5 Crossings and exceptions
 ----------------------------

@@ -45,9 +45,9 @@ export TNS_END_PERCENT     = 100
 export MIN_ROUTING_LAYER   = met1
 
 # Scan: flops swapped to their scan twins after the floorplan, chains
-# stitched by location once global placement without pins has run
-export POST_FLOORPLAN_TCL            = $(PROJECT_ROOT)/flow/scripts/scan_replace.tcl
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scripts/scan_stitch.tcl
+# stitched by location once the pins are placed
+export POST_FLOORPLAN_TCL    = $(PROJECT_ROOT)/flow/scripts/scan_replace.tcl
+export POST_IO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/scripts/scan_after_pins.tcl
 
 # The flow's own supply check after the grid is turned off; this one stops it
 export POST_PDN_TCL = $(PROJECT_ROOT)/flow/scripts/check_supplies.tcl

@@ -315,6 +315,79 @@ foreach entry $clocks {
 }
 
 # ------------------------------------------------------------------
+# Chain ends beside their ports
+# ------------------------------------------------------------------
+
+proc scan_port_center {block name} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    return ""
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  return ""
+}
+
+proc scan_can_end {unit} {
+  expr {[llength $unit] == 1 && [llength [[[lindex $unit 0] findITerm Q] getNet] getBTerms]] == 0}
+}
+
+# The serpentine leaves a chain's ends wherever its stripes begin and end,
+# up to the far side of the die, and scan_in and scan_out keep only the
+# rest of the functional cycle beyond their budgets. Each chain therefore
+# starts and ends on the flops of its clock nearest its two ports; those
+# flops leave the chain they fell in, whose length changes by one or two.
+array set units_of {}
+set taken {}
+for {set position 0} {$position < [llength $chains]} {incr position} {
+  set units_of($position) [lindex $chains $position 2]
+}
+for {set position 0} {$position < [llength $chains]} {incr position} {
+  lassign [lindex $chains $position] index name
+  foreach {side port} {end scan_out start scan_in} {
+    set target [scan_port_center $block "$port\[$index\]"]
+    if {$target eq ""} {
+      continue
+    }
+    lassign $target target_x target_y
+    set best ""
+    for {set other 0} {$other < [llength $chains]} {incr other} {
+      if {[lindex $chains $other 1] ne $name} {
+        continue
+      }
+      set slot 0
+      foreach unit $units_of($other) {
+        if {[lindex $unit 0] ni $taken && ($side eq "start" || [scan_can_end $unit])} {
+          lassign [[lindex $unit 0] getLocation] x y
+          set distance [expr {abs($x - $target_x) + abs($y - $target_y)}]
+          if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $other $slot $unit]
+          }
+        }
+        incr slot
+      }
+    }
+    if {$best eq ""} {
+      error "scan_stitch: chain $index has no flop that can $side it"
+    }
+    lassign $best distance other slot unit
+    set units_of($other) [lreplace $units_of($other) $slot $slot]
+    if {$side eq "end"} {
+      lappend units_of($position) $unit
+    } else {
+      set units_of($position) [linsert $units_of($position) 0 $unit]
+    }
+    lappend taken [lindex $unit 0]
+  }
+}
+for {set position 0} {$position < [llength $chains]} {incr position} {
+  lset chains $position 2 $units_of($position)
+}
+
+# ------------------------------------------------------------------
 # Connect
 # ------------------------------------------------------------------
 

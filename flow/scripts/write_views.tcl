@@ -30,4 +30,19 @@ set design [[ord::get_db_block] getName]
 write_timing_model $::env(OUT)/${design}_$::env(CORNER).lib
 if {$::env(CORNER) eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(OUT)/$design.lef
+
+  # Cell pins on each port's net, for the abstract's antenna areas
+  set loads [open $::env(OUT)/$design.loads w]
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
+    }
+    puts $loads "[$bterm getName] $pins"
+  }
+  close $loads
 }

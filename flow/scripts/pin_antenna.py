@@ -1,0 +1,97 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------
+# pin_antenna.py
+# Antenna areas of a partition's pins from its cells
+# ------------------------------------------------------------------
+
+import re
+import sys
+
+USAGE = "usage: pin_antenna.py ABSTRACT.lef LOADS CELLS.lef"
+
+
+def cell_areas(path):
+    areas = {}
+    antenna_cells = set()
+    macro = pin = None
+    with open(path) as lef:
+        for line in lef:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                macro, pin = words[1], None
+            elif words[0] == "CLASS" and "ANTENNACELL" in words and macro:
+                antenna_cells.add(macro)
+            elif words[0] == "PIN" and macro:
+                pin = words[1]
+                areas[(macro, pin)] = [0.0, 0.0]
+            elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                pin = None
+            elif words[0] in ("ANTENNAGATEAREA", "ANTENNADIFFAREA") and pin:
+                index = 0 if words[0] == "ANTENNAGATEAREA" else 1
+                areas[(macro, pin)][index] += float(words[1])
+    return areas, antenna_cells
+
+
+def pin_areas(path, areas, antenna_cells):
+    result = {}
+    with open(path) as loads:
+        for line in loads:
+            words = line.split()
+            if not words:
+                continue
+            gate = diff = 0.0
+            for load in words[1:]:
+                macro, _, pin = load.rpartition("/")
+                if (macro, pin) not in areas:
+                    raise SystemExit(f"pin_antenna: {load} on {words[0]} is not in the cell LEF")
+                load_gate, load_diff = areas[(macro, pin)]
+                if macro not in antenna_cells:
+                    gate += load_gate
+                diff += load_diff
+            result[words[0]] = (gate, diff)
+    return result
+
+
+def main():
+    if len(sys.argv) != 4:
+        raise SystemExit(USAGE)
+    abstract, loads, cells = sys.argv[1:]
+    areas, antenna_cells = cell_areas(cells)
+    pins = pin_areas(loads, areas, antenna_cells)
+
+    # The abstract states no antenna areas, so the top's router and checker
+    # would see each pin as bare metal. Each pin gets the gate area of the
+    # partition's cells on its net and the diffusion of its drivers and diodes.
+    out = []
+    pin = None
+    written = 0
+    with open(abstract) as lef:
+        for line in lef:
+            out.append(line)
+            words = line.split()
+            if len(words) >= 2 and words[0] == "PIN":
+                pin = words[1]
+            elif words[:1] == ["DIRECTION"] and pin:
+                if pin not in pins:
+                    raise SystemExit(f"pin_antenna: pin {pin} has no entry in {loads}")
+                gate, diff = pins[pin]
+                if words[1] == "INPUT" and gate == 0.0:
+                    raise SystemExit(f"pin_antenna: input {pin} reaches no gate")
+                indent = re.match(r"\s*", line).group(0)
+                if gate > 0.0:
+                    out.append(f"{indent}ANTENNAGATEAREA {gate:.4f} ;\n")
+                if diff > 0.0:
+                    out.append(f"{indent}ANTENNADIFFAREA {diff:.4f} ;\n")
+                written += 1
+                pin = None
+    if written == 0:
+        raise SystemExit(f"pin_antenna: no pin found in {abstract}")
+    with open(abstract, "w") as lef:
+        lef.writelines(out)
+    print(f"pin_antenna: antenna areas on {written} pins of {abstract}")
+
+
+if __name__ == "__main__":
+    main()

@@ -332,7 +332,7 @@ proc scan_port_center {block name} {
 }
 
 proc scan_can_end {unit} {
-  expr {[llength $unit] == 1 && [llength [[[lindex $unit 0] findITerm Q] getNet] getBTerms]] == 0}
+  expr {[llength $unit] == 1 && [llength [[[[lindex $unit 0] findITerm Q] getNet] getBTerms]] == 0}
 }
 
 # The serpentine leaves a chain's ends wherever its stripes begin and end,

@@ -903,7 +903,10 @@ MY. Each is about 300 by 400 um (estimate, 4500 cells at about 47%
 utilization). Its formatter and sequencer-status pins lie on its outer edge,
 facing the die edge. Its clock pin and all other pins lie on the edge facing the
 center. The partition routes signals on met1 to met4 and has met4 power pins,
-so the top routes over it on met5.
+so the top routes over it on met5. Its abstract gives each pin the gate area
+of the partition's cells on that pin's net and the diffusion area of their
+drivers and diodes, because the top's antenna repair needs the real ratio at
+each partition pin.
 
 10.4 Pin sides
 --------------

@@ -16,10 +16,16 @@ gds   = "build/dpm_chan/results/sky130hd/dpm_chan/base/6_final.gds"
 # ------------------------------------------------------------------
 
 [[timing.port]]
-name      = ["*"]
+name      = ["rx_*", "tx_*", "stat_*", "part_*", "lane_*", "ring_*", "evt_*", "stall", "idle", "hold", "rst_n", "scan_en", "scan_out*"]
 modes     = ["shift"]
 input_ns  = [0.0, 13.0]
 output_ns = [0.0, 13.0]
+
+# Chain inputs come through the top's port buffer, at least 0.1 ns at ff
+[[timing.port]]
+name     = ["scan_in*"]
+modes    = ["shift"]
+input_ns = [0.1, 13.0]
 
 [[timing.port]]
 name      = ["rx_valid", "rx_data*", "rx_last", "tx_ready", "rx_ready", "tx_valid", "tx_data*", "tx_last"]
@@ -55,7 +61,7 @@ input_ns = [0.0, 4.5]
 [[timing.port]]
 name     = ["scan_in*"]
 modes    = ["func"]
-input_ns = [0.0, 10.5]
+input_ns = [0.1, 10.5]
 
 [[timing.port]]
 name    = ["*"]

@@ -53,13 +53,21 @@ dict for {name inst} $trunk_cells {
 }
 puts "closure_eco: [dict size $trunk_nets] trunk nets and [dict size $trunk_cells] cells on them held"
 
-# With the trunk's rule in place, the router's incremental passes left all
-# five of its nets in pieces on R012's top; without it, one. The rule is
-# taken off for the round; untouched wires keep their double width.
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
+# Where the router's passes rip up part of a trunk net read from the
+# database, its wire came out in pieces: R013's round left two trunk nets
+# in three parts each in the extracted parasitics (R012's, one). Each trunk
+# net is therefore routed again whole, with its double-width rule, before
+# and after the antenna steps (route_trunk).
+proc route_trunk {trunk_nets route_args} {
+  global_route -start_incremental
+  dict for {name net} $trunk_nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
+  global_route -end_incremental
+  detailed_route {*}$route_args
+  puts "closure_eco: [dict size $trunk_nets] trunk nets routed again"
 }
 
 # ------------------------------------------------------------------
@@ -277,24 +285,28 @@ foreach inst_name [array names before] {
     incr removed
   }
 }
+dict for {name net} $trunk_nets {
+  $net setDoNotTouch 0
+  dict set touched $name $net
+}
+dict for {name inst} $trunk_cells {
+  $inst setDoNotTouch 0
+}
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-puts "closure_eco: $changed cells new or changed, $removed removed, [dict size $touched] nets to route again"
+puts "closure_eco: $changed cells new or changed, $removed removed, [dict size $touched] nets to route again, the trunk's among them"
 
 global_route -end_incremental
 
-# A round that changed nothing leaves the routing as it was
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_closure_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty OR_SEED]} {
   lappend route_args -or_seed $::env(OR_SEED)
 }
-if {[dict size $touched] > 0} {
-  detailed_route {*}$route_args
-}
+detailed_route {*}$route_args
 
 # Antenna misses left by the flow, and rerouted long nets, get diodes; a
 # net still over the ratio then gets a buffer beside each pin it is
@@ -371,13 +383,6 @@ proc antenna_buffers {report trunk_nets route_args} {
 }
 
 # Diodes may go on the trunk too: a net that the router touched can need one
-dict for {name net} $trunk_nets {
-  $net setDoNotTouch 0
-}
-dict for {name inst} $trunk_cells {
-  $inst setDoNotTouch 0
-}
-
 set ::antenna_buffer_count 0
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   set diode_rounds 0
@@ -389,6 +394,9 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   if {[check_antennas -report_file $report]} {
     antenna_buffers $report $trunk_nets $route_args
   }
+}
+if {$round > 0} {
+  route_trunk $trunk_nets $route_args
 }
 check_antennas -report_file $report
 if {![design_is_routed]} {

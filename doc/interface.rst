@@ -155,7 +155,9 @@ s = 4 + band_code, sector lba goes to actuator lba[s] at the actuator LBA
 ((lba >> (s + 1)) << s) | (lba & (B - 1)). Each part lies within one band, and
 the parts of actuator k are offered in command order and in LBA order. A part
 is offered on seqk_part_valid only after channel k has queued it, so its status
-can come back at any time after the sequencer takes it.
+can come back at any time after the sequencer takes it. Channel k holds up to
+four parts besides the one it is working on, so while it cannot finish a part,
+sequencer k is offered at most five parts of actuator k.
 
 The sequencer gives exactly one status per part, in part order, as a one-cycle
 pulse of seqk_stat_valid. For a read part the status comes after the formatter

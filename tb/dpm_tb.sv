@@ -1558,6 +1558,9 @@ module dpm_tb;
     logic [31:0] read_data;
     logic        slave_error;
     int          id;
+    int          stalled;
+    int          first_ready [2];
+    int          words_taken [2];
     firmware_start(0);
     set_gaps(0, 0, 0, 0, 0, 0);
     void'(queue_command(1'b0, 6'd1, 48'd0, 3));
@@ -1609,6 +1612,48 @@ module dpm_tb;
     void'(queue_command(1'b0, 6'd3, 48'd62, 4));
     wait_idle(30000);
     check_quiet();
+
+    // Core reset with formatter 0 stalled mid-sector behind a full inbound FIFO
+    set_gaps(0, 0, 0, 0, 0, 0);
+    read_hold = 1'b1;
+    stalled = stall_cycles[0];
+    void'(queue_command(1'b0, 6'd6, 48'd32, 4));
+    for (int waited = 0; waited < 20000 && stall_cycles[0] < stalled + 100; waited++) @(posedge clk);
+    apb_read(REG_CHAN_STATUS, read_data);
+    if (read_data[5:0] != 6'h30) report_error($sformatf("CHAN_STATUS %h before the core reset, expected a stall at level 16", read_data));
+    @(posedge clk);
+    #(1.0);
+    rst_n = 1'b0;
+    enable_expected = 1'b0;
+    flush_models();
+    read_hold = 1'b0;
+    wait_cycles(3);
+    #(1.0);
+    rst_n = 1'b1;
+
+    // Both formatters offer three words from the first cycle after rst_n rises
+    stray_words = '{3, 3};
+    first_ready = '{0, 0};
+    words_taken = '{0, 0};
+    for (int rise = 1; rise <= 8; rise++) begin
+      @(posedge clk);
+      @(negedge clk);
+      for (int k = 0; k < 2; k++) begin
+        if (first_ready[k] == 0 && rx_ready_seen[k]) first_ready[k] = rise;
+        if (first_ready[k] > 0 && rise == first_ready[k] + 3) words_taken[k] = 3 - stray_words[k];
+      end
+    end
+    $display("core reset with formatter 0 stalled: rx_ready back at clk edges %0d and %0d", first_ready[0], first_ready[1]);
+    for (int k = 0; k < 2; k++) begin
+      if (first_ready[k] < 3 || first_ready[k] > 4) begin
+        report_error($sformatf("formatter %0d: rx_ready rose at clk edge %0d after rst_n, expected edge 3 or 4", k, first_ready[k]));
+      end
+      if (words_taken[k] != 3) begin
+        report_error($sformatf("formatter %0d: %0d of 3 words taken in the first three cycles of rx_ready", k, words_taken[k]));
+      end
+    end
+    wait_cycles(8);
+    apb_expect(REG_CHAN_STATUS, 32'h0000_0303, 32'h0003_3F3F);
 
     // A formatter goes on with its sector after the reset: the channel is busy with the tracker empty
     set_gaps(0, 0, 0, 0, 0, 0);
@@ -1673,6 +1718,8 @@ module dpm_tb;
     logic        aborted;
     logic        write;
     int          trials;
+    int          id;
+    int          moved;
     firmware_start(0);
 
     // Undefined addresses and read-only registers
@@ -1771,6 +1818,40 @@ module dpm_tb;
     void'(queue_command(1'b0, 6'd1, 48'd14, 3));
     void'(queue_command(1'b1, 6'd2, 48'd40, 1));
     wait_idle(20000);
+    check_quiet();
+
+    // APB reset alone in mid-traffic
+    set_gaps(5, 10, 10, 10, 10, 10);
+    program_band(1);
+    void'(queue_command(1'b0, 6'd3, 48'd0, 4));
+    void'(queue_command(1'b1, 6'd4, 48'd64, 3));
+    void'(queue_command(1'b0, 6'd5, 48'd40, 2));
+    wait_cycles(1500);
+    if (outstanding == 0 || exec_state[0] == EXEC_IDLE || exec_state[1] == EXEC_IDLE) report_error("no traffic in flight at the APB reset");
+    @(posedge apb_pclk);
+    #(1.0);
+    apb_presetn = 1'b0;
+    id = -1;
+    moved = 0;
+    for (int waited = 0; waited < 400; waited++) begin
+      @(negedge clk);
+      if (waited == 100) id = queue_command(1'b0, 6'd6, 48'd16, 1);
+      if ((ch0_rx_valid && ch0_rx_ready) || (ch1_rx_valid && ch1_rx_ready) || (ch0_tx_valid && ch0_tx_ready)
+          || (ch1_tx_valid && ch1_tx_ready) || (host_rd_valid && host_rd_ready) || (host_wr_valid && host_wr_ready)) begin
+        moved++;
+      end
+    end
+    $display("APB reset in traffic: data moved in %0d of 400 cycles", moved);
+    if (!command_accepted[id]) report_error("command not accepted during the APB reset");
+    if (moved < 100) report_error($sformatf("data moved in only %0d of 400 cycles of the APB reset", moved));
+
+    // Access in the first cycle after the APB reset ends
+    @(posedge apb_pclk);
+    apb_transfer(1'b0, REG_CTRL, 32'd0, 1'b1, value, slave_error, aborted);
+    if (aborted || slave_error || value != 32'd1) report_error($sformatf("CTRL reads %h after an APB reset in traffic", value));
+    apb_expect(REG_RESET_STATUS, 32'd1, 32'd1);
+    apb_write(REG_RESET_STATUS, 32'd1);
+    wait_idle(40000);
     check_quiet();
   endtask
 
@@ -2135,6 +2216,9 @@ module dpm_tb;
         taken = parts_taken[actuator];
       end
       $display("actuator %0d: the sequencer took %0d parts with the first held", actuator, taken - first);
+      if (taken - first != 5) begin
+        report_error($sformatf("actuator %0d: the sequencer took %0d parts with the first held, expected 5", actuator, taken - first));
+      end
       tx_hold_on[actuator] = 1'b0;
       wait_idle(40000);
     end

@@ -253,6 +253,12 @@ global_route -end_incremental
 # repair_design changed has none until the global router has run again
 # (RSZ-0074 on R013's top), so it repairs in a second incremental pass.
 global_route -start_incremental
+
+# Resized and new cells' nets lose their extracted parasitics and are timed
+# with wire-load models, which read 0.067 ns optimistic on R014's top (+0.061
+# here against sign-off's -0.006 on the same path), so setup is repaired to
+# 0.15 ns in the round.
+set ::env(SETUP_SLACK_MARGIN) 0.15
 repair_timing_helper -setup
 repair_timing_helper -hold
 legalise

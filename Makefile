@@ -148,9 +148,8 @@ top-finish: top-route
 	$(TOP_FLOW) do-finish do-gds
 
 # Repair round on the routed top (closure_eco.tcl) in the flow variant
-# closure, against sign-off's own extraction of the routed top. It is not
-# yet part of make signoff: on R013's top its antenna rounds left two nets
-# of the clock trunk open.
+# closure, against sign-off's own extraction of the routed top. Its result
+# is the top that make signoff signs off.
 CLOSURE_RESULT = $(TOP_WORK)/results/sky130hd/dpm/closure
 CLOSURE_TIMING = $(ROOT)/build/signoff/dpm_before_closure
 
@@ -191,7 +190,7 @@ chan-signoff: chan-finish
 	  && echo pass > $(VERDICTS)/dpm_chan || echo fail > $(VERDICTS)/dpm_chan
 	tail -3 $(VERDICTS)/dpm_chan.log
 
-top-signoff: top-finish chan-signoff
+top-signoff: top-closure chan-signoff
 	mkdir -p $(VERDICTS)
 	signoff run signoff/dpm.toml -j $(THREADS) --record > $(VERDICTS)/dpm.log 2>&1 \
 	  && echo pass > $(VERDICTS)/dpm || echo fail > $(VERDICTS)/dpm

@@ -8,16 +8,16 @@ TARGETS_WORK ?= $(TARGETS_ROOT)/build/targets
 FLOW_HOME    ?= /opt/orfs/flow
 
 # ------------------------------------------------------------------
-# Inputs, the final results of both levels
+# Inputs, the final results of both levels (the top's after its repair round)
 # ------------------------------------------------------------------
 
-TARGET_TOP_DIR   ?= $(TARGETS_ROOT)/build/dpm/results/sky130hd/dpm/base
+TARGET_TOP_DIR   ?= $(TARGETS_ROOT)/build/dpm/results/sky130hd/dpm/closure
 TARGET_CHAN_DIR  ?= $(TARGETS_ROOT)/build/dpm_chan/results/sky130hd/dpm_chan/base
 
 TOP_FINAL_V      ?= $(TARGET_TOP_DIR)/6_final.v
 TOP_FINAL_ODB    ?= $(TARGET_TOP_DIR)/6_final.odb
 TOP_FINAL_SPEF   ?= $(TARGET_TOP_DIR)/6_final.spef
-TOP_FLOORPLAN    ?= $(TARGET_TOP_DIR)/2_floorplan.odb
+TOP_FLOORPLAN    ?= $(TARGETS_ROOT)/build/dpm/results/sky130hd/dpm/base/2_floorplan.odb
 TOP_REPORT       ?= $(TARGETS_ROOT)/build/signoff/dpm/report.json
 
 CHAN_FINAL_V     ?= $(TARGET_CHAN_DIR)/6_final.v

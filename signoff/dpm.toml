@@ -7,10 +7,11 @@ include  = "signoff/dpm.limits.toml"
 design   = "design.json"
 patience = 4
 
-# A stage's database can be judged while working: -D stage=4_1_cts; the
-# repair round's result with -D results=build/dpm/results/sky130hd/dpm/closure
+# The repair round's result; the flow's own routed top is judged with
+# -D results=build/dpm/results/sky130hd/dpm/base, and a stage's database
+# while working with -D stage=4_1_cts as well
 [vars]
-results = "build/dpm/results/sky130hd/dpm/base"
+results = "build/dpm/results/sky130hd/dpm/closure"
 stage   = "6_final"
 
 [files]

@@ -5,7 +5,7 @@
 
 GATE_ROOT         := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 GATE_CHAN_NETLIST ?= $(GATE_ROOT)/build/dpm_chan/results/sky130hd/dpm_chan/base/6_final.v
-GATE_TOP_NETLIST  ?= $(GATE_ROOT)/build/dpm/results/sky130hd/dpm/base/6_final.v
+GATE_TOP_NETLIST  ?= $(GATE_ROOT)/build/dpm/results/sky130hd/dpm/closure/6_final.v
 GATE_WORK         ?= $(GATE_ROOT)/build/gate_sim
 
 .PHONY: scan-sim reset-sim

@@ -257,8 +257,11 @@ global_route -start_incremental
 # Resized and new cells' nets lose their extracted parasitics and are timed
 # with wire-load models, which read 0.067 ns optimistic on R014's top (+0.061
 # here against sign-off's -0.006 on the same path), so setup is repaired to
-# 0.15 ns in the round.
+# 0.15 ns in the round. Sizing within a footprint stopped there, with a
+# clkbuf_4 and a nor2_1 on the path, so any size may be taken: legalise
+# moves the wider cells.
 set ::env(SETUP_SLACK_MARGIN) 0.15
+set ::env(MATCH_CELL_FOOTPRINT) 0
 repair_timing_helper -setup
 repair_timing_helper -hold
 legalise

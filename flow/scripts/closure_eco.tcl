@@ -155,6 +155,36 @@ foreach bterm [$block getBTerms] {
 }
 puts "closure_eco: $swapped port buffers from delay cells to buf_4"
 
+# Timing repair below times the nets of resized cells with wire-load models
+# and stopped at -0.006 ns at sign-off on R014's top. While the extracted
+# parasitics still hold for every net, each logic cell on a path under the
+# margin takes the next drive strength of its kind.
+set upsized [dict create]
+foreach end [find_timing_paths -path_delay max -group_path_count 200 -slack_max $::env(SETUP_SLACK_MARGIN)] {
+  foreach pin [[$end path] pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || ![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set name [[$inst getMaster] getName]
+    if {[dict exists $upsized [$inst getName]] || [dict exists $trunk_cells [$inst getName]] ||
+        [[$inst getMaster] isSequential] || [$inst isDoNotTouch] ||
+        ![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_([0-9]+)$} $name -> kind size]} {
+      continue
+    }
+    foreach larger {2 4 6 8 12 16} {
+      set master [[ord::get_db] findMaster ${kind}_$larger]
+      if {$larger > $size && $master ne "NULL"} {
+        $inst swapMaster $master
+        dict set upsized [$inst getName] $name
+        break
+      }
+    }
+  }
+}
+puts "closure_eco: [dict size $upsized] cells upsized on paths under [format %.2f $::env(SETUP_SLACK_MARGIN)] ns"
+
 # Sign-off's parasitics are exact, so the margins are smaller than the flow's
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 

@@ -38,6 +38,10 @@ R013  dpm_chan                    GDS, SIGNOFF PASS     +0.03     0          +0.
 R013  dpm                         global route          +0.06     0          +0.15      0         --     307,164
 R013  dpm                         GDS, full sign-off    -0.06     -0.12      +0.11      0         0      313,307
 R013  dpm (repair round)          partial sign-off      -0.21     -0.64      --         --        --     --
+R014  dpm_chan                    GDS, SIGNOFF PASS     +0.18     0          +0.16      0         0      97,539
+R014  dpm                         global route          +0.04     0          +0.15      0         --     --
+R014  dpm                         GDS, full sign-off    -0.18     -0.34      +0.12      0         0      314,060
+R014  dpm (repair round)          GDS, full sign-off    +0.11     0          +0.15      0         0      314,328
 ====  ==========================  ====================  ========  =========  =========  ========  =====  ===========
 
 A dash means the stage that gives the figure was not reached. R004's partition
@@ -57,7 +61,9 @@ R010. The repair rounds' rows come from sign-off runs that were stopped or
 partial, with the open trunk nets left without parasitics. R013 rebuilt both
 levels with the level targets of the Makefile; its global-route area leaves
 out the tap cells, as sign-off's cell area does, and its repair-round row is
-sign-off's slack check of a result with two open trunk nets. R006 and R007 were stopped after the third routing pass, too early (R006 says
+sign-off's slack check of a result with two open trunk nets. R014 is the
+second run of ``make signoff`` as one command, without the repair round,
+which ran after it on the same build; its rows have sign-off's figures. R006 and R007 were stopped after the third routing pass, too early (R006 says
 why). R003's partition
 figures after its tree are the flow's report from before its post-tree repair
 (the repair did not exist yet); R003 explains them.

@@ -9,55 +9,49 @@ buffer, checks and generates a CRC-32 per sector, and returns completions in
 submission order. The channel port is hardened once as the partition `dpm_chan` and
 placed twice; everything else is the top level `dpm`.
 
-![Top level routed, run R013](runs/images/r013_top_routed.png)
+![Top level routed after its repair round, run R014](runs/images/r014_top_final.png)
 
 ## Status
 
-The design is **not signed off**. In run R013 both levels were rebuilt from
-synthesis on a clean machine with the level targets of the Makefile, from
-commit 569e844, and signed off; `make signoff` did not run as one command.
-The partition `dpm_chan` gives SIGNOFF PASS. The top `dpm` gives
-SIGNOFF OPEN, with 28 checks passing. Its misses are 6 antenna nets left by the flow's diode rounds (five
-of them into pins of u_chan1) and output setup in func mode at ss_100C_1v60,
--0.061 ns on three scan_out ports whose paths end in about 1.1 mm of wire
-buffers. Among the own checks only flat timing fails, by -0.170 ns from
-scan_in[1] into u_chan0's first scan flop. Each miss stands in
-signoff/pending. R012's clock slew and port slew
-misses are gone (a leaf slew guard after the tree, port buffers beside their
-pins). The repair round on the routed top (`make top-closure`) repaired the
-port paths with repeaters, but its antenna rounds did not converge and left
-two nets of the clock trunk open, so it stays outside `make signoff`
-(runs/r013_repair_round.rst). The RTL is frozen at commit bc34d70 (tag
-rtl-freeze); from the freeze on, an RTL change needs a reason from a report,
-a review or a failing test, written in its commit and in runs/. The figures
-below come from the run records in runs/, each of which names its commit.
+In run R014, `make signoff` rebuilt both levels from a clean clone of commit
+84229e0 as one command, and the top's repair round was then run on its routed
+top with `make closure-round` and signed off (runs/r014_one_command.rst). The
+partition `dpm_chan` gives SIGNOFF PASS. The top `dpm`, after the repair
+round, gives SIGNOFF PASS with 30 checks passing. The own checks pass on the round's result, except flat timing, which misses by -0.027 ns into u_chan1's ring clock gate (open in signoff/pending). Since then `make signoff`
+contains the round (commit 5a0c65f), and in that form it has not yet run as
+one command. The RTL is frozen at commit bc34d70 (tag rtl-freeze); from the
+freeze on, an RTL change needs a reason from a report, a review or a failing
+test, written in its commit and in runs/. The figures below come from R014,
+with the flow at commit 84229e0 and the repair round at commit 758c601.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Sustained host rate, dual read | at least 0.95 beat per cycle | 0.9989 | bench run test=workload |
 | Mid-sector formatter stalls | none | 0 | bench run test=workload |
-| Size | about 36,000 cells (estimate) | 39,897 at TRACK_DEPTH 16 (synthesis: top 22,861 and 2 x 8,518) | sign-off size check, R013 |
-| Starting utilization | 44% | 44.04% | utilization.py, R013 floorplan |
-| Core aspect | about 1.5:1 | 1.54 (3072.3 x 1993.8 um) | sign-off figures, R013 |
-| Flops behind clock gates | at least 90% | 99.7% flat (7,533 of 7,552); 100% in the partition | gated_share.py, R013 final databases |
-| Setup at ss_100C_1v60, 13.333 ns, OCV | met | partition +0.035 ns; top +0.049 ns to registers and partition pins, -0.061 ns at three scan_out ports in func mode; flat -0.170 ns (scan_in[1] into u_chan0's first scan flop) | sign-off and flat_timing.tcl, R013 |
-| Hold at ss and ff | met | partition +0.156 ns; top +0.108 ns; flat +0.121 ns at ff_n40C_1v95 | sign-off and flat_timing.tcl, R013 |
-| Clock insertion delay, flat | at most 3.5 ns | 3.033 ns (apb_pclk 2.252 ns; SRAM clock pins within 0.108 ns of their bank registers) | flat_clock.tcl on R013 |
-| Routing congestion | no overflow, channels at most 60% | 0 overflow, busiest channel 26.7% of its tracks (c2') | channel-check, R013 |
-| Idle power over full-load power | at most 15% | 1.99% (0.88 mW idle, 44.4 mW at full load, standard cells at tt_025C_1v80) | idle_power.py on R013 |
-| Static IR drop per rail, both levels added | 2.5% (1.75% top, 0.75% partition) | VDD 0.046%, VSS 0.048% (top 0.037% and 0.040%, partition 0.008%), with every met5 strap of the top taken as a supply pin | ir_total.py on R013 |
-| DRC, LVS, antennas | clean | partition clean; top DRC clean (0 markers; density not checked) and LVS clean, the partition inside judged by its own run; 6 antenna nets at the top | R013 sign-off |
-| Scan shift, every chain | all chains shift | 16 of 16 flat, 2 of 2 in the partition, 16 of 16 at the top | scan-sim on R013 |
-| Control outputs after reset (four-state) | none unknown | 20 of 20 known | reset-sim on R013 |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | R013 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass; antenna (6 nets) and slack (output setup -0.061 ns) are open | R013 |
+| Size | about 36,000 cells (estimate) | 39,897 at TRACK_DEPTH 16 (synthesis: top 22,861 and 2 x 8,518) | sign-off size check, R014 |
+| Starting utilization | 44% | 44.04% | utilization.py, R014 floorplan |
+| Core aspect | about 1.5:1 | 1.54 (3072.3 x 1993.8 um) | sign-off figures, R014 |
+| Flops behind clock gates | at least 90% | 99.7% flat (7,533 of 7,552); 100% in the partition | gated_share.py, R014 final databases |
+| Setup at ss_100C_1v60, 13.333 ns, OCV | met | partition +0.177 ns; top +0.113 ns after the repair round (-0.179 ns before it); flat -0.027 ns (seq1_stat_valid into u_chan1's ring clock gate, a path that the partition's timing view leaves out) | sign-off and flat_timing.tcl, R014 |
+| Hold at ss and ff | met | partition +0.164 ns; top +0.151 ns; flat +0.151 ns at ff_n40C_1v95 | sign-off and flat_timing.tcl, R014 |
+| Clock insertion delay, flat | at most 3.5 ns | 3.137 ns (apb_pclk 2.076 ns; SRAM clock pins within 0.129 ns of their bank registers) | flat_clock.tcl, R014 |
+| Routing congestion | no overflow, channels at most 60% | 0 overflow at 15.04% of the tracks | global route, R014 |
+| Idle power over full-load power | at most 15% | 1.91% (0.85 mW idle, 44.5 mW at full load, standard cells at tt_025C_1v80) | idle_power.py, R014 |
+| Static IR drop per rail, both levels added | 2.5% (1.75% top, 0.75% partition) | VDD 0.047%, VSS 0.049% (top 0.037% and 0.040%, partition 0.010% and 0.009%), with every met5 strap of the top taken as a supply pin | ir_total.py, R014 |
+| DRC, LVS, antennas | clean | partition clean; top DRC clean (0 markers; density not checked), LVS clean with the partition judged by its own run, 0 antenna nets | R014 sign-off |
+| Scan shift, every chain | all chains shift | 16 of 16 flat, 2 of 2 in the partition, 16 of 16 at the top | scan-sim, R014 |
+| Control outputs after reset (four-state) | none unknown | 20 of 20 known | reset-sim, R014 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | R014 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, after the repair round (the flow's own top: SIGNOFF FAIL, setup -0.179 ns and a stale antenna pending row) | R014 |
 
-Open work, in order: a repair round that keeps the clock trunk whole through
-its antenna steps and whose antenna steps converge (on R013 they left 4 nets
-and opened two trunk nets); output setup on the scan_out ports, where the
-chain's last flop lies about 1.7 mm from its pin; flat setup on scan_in[1]
-into u_chan0; then `make signoff` as one command with the round inside it.
-The ECOs A and B have not started. signoff/pending lists each open item with its figure and cause.
+Open work: `make signoff` as one command with the repair round inside it,
+from a clean checkout. The ECOs A and B have not started. Five mutants survive
+the bench (top: the tracker entry count's load enable stuck at 1, twice;
+partition: the ring's clock gate enable stuck open, and the inbound
+stage_valid and stall flops without reset). Worked through by hand, none of
+them changes what the ports or registers show, but no tool has proved them
+equivalent, so they stand as known survivors.
+signoff/pending lists each open item with its figure and cause.
 
 ## Layout of the repository
 
@@ -90,8 +84,8 @@ needs rumur (`apt-get install rumur`), and the model tests need pytest, which
 | `make model` | the Murphi models (about five minutes) |
 | `make place` | partition to clock tree and views, top to global placement |
 | `make chan-finish`, `make top-finish` | a level through routing, fill and GDS |
-| `make top-closure` | the top's repair round on the routed database (flow/scripts/closure_eco.tcl) against sign-off's extraction, to the final views and GDS of the flow variant closure; not yet part of `make signoff`; `make closure-round` runs the round alone on a routed top in build/ |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run --record` on each (the partition's while the top is built), then the project's own checks (scan shift, four-state reset, flat timing and insertion, idle power, IR drop added, utilization, gated share flat) |
+| `make top-closure` | the top's repair round on the routed database (flow/scripts/closure_eco.tcl) against sign-off's extraction, to the final views and GDS of the flow variant closure, which sign-off judges; `make closure-round` runs the round alone on a routed top in build/ |
+| `make signoff` | both levels from a clean checkout to GDS and the top's repair round, `signoff run --record` on each level (the partition's while the top is built), then the project's own checks (scan shift, four-state reset, flat timing and insertion, idle power, IR drop added, utilization, gated share flat) |
 | `make channel-check` | tracks used in the channels between banks, from the top's global route |
 | `make clean` | removes the flow's build folders |
 

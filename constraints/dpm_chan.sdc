@@ -86,7 +86,10 @@ if {$mode eq "shift"} {
   set_input_delay  {*}$core_clock -min 0.0  $formatter_in
   set_output_delay {*}$core_clock -max 5.6  $formatter_out
   set_output_delay {*}$core_clock -min 0.0  $formatter_out
-  set_input_delay  {*}$core_clock -max 6.3  $status_in
+  # Status paths end at the ring clock gate, which the partition's timing view
+  # leaves out, so only this budget protects them. It also covers the late and
+  # early derates on the top's clock tree ahead of the partition pin (0.13 ns).
+  set_input_delay  {*}$core_clock -max 6.6  $status_in
   set_input_delay  {*}$core_clock -min 0.0  $status_in
 
   # Every other output leaves a register; the top takes the rest of the cycle

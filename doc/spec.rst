@@ -798,7 +798,7 @@ Ports                                    Dir    Delay     Partition  Derivation
 =======================================  =====  ========  =========  ===================================================
 rx_valid, rx_data, rx_last, tx_ready     in     5.6 ns    7.3 ns     Top budget 5.3 ns plus 0.3 ns from the die edge
 rx_ready, tx_valid, tx_data, tx_last     out    5.6 ns    7.3 ns     As above
-stat_valid, stat_error                   in     6.3 ns    6.6 ns     Top budget 6.0 ns plus 0.3 ns
+stat_valid, stat_error                   in     6.6 ns    6.3 ns     Top budget 6.0 ns, 0.3 ns from the die edge, 0.3 ns
 lane_req_*                               out    10.9 ns   2.0 ns     Request register at the pin
 lane_gnt                                 in     8.6 ns    4.3 ns     2.0 ns out, 6.6 ns to the arbiter and back
 lane_rvalid, lane_rdata                  in     4.5 ns    8.4 ns     Crossbar register 1.3 mm away
@@ -822,6 +822,13 @@ is 0.1 ns in both modes: the top's port buffer ahead of the partition pin takes
 at least that at the fast corner. With 0 ns, hold repair put 1.3 ns (slow
 corner) of delay cells on each chain input, more than the functional path from
 the die pin has left.
+
+The status inputs carry 0.3 ns more than the top's share. Their paths end at
+the ring clock gate's enable, which the partition's timing view leaves out, so
+the partition's own budget must hold them. The late and early derates on the
+top's 1.4 ns of clock tree ahead of the partition pin differ by 0.13 ns, which
+a budget against the partition's own clock cannot see (run R014: flat timing
+-0.027 ns into channel 1's ring clock gate at 6.3 ns).
 
 9.5 Crossings and exceptions
 ----------------------------

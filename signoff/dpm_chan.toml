@@ -36,7 +36,7 @@ output_ns = [0.0, 5.6]
 [[timing.port]]
 name     = ["stat_valid", "stat_error"]
 modes    = ["func"]
-input_ns = [0.0, 6.3]
+input_ns = [0.0, 6.6]
 
 [[timing.port]]
 name      = ["part_ready", "lane_req_*", "ring_chan_done*", "evt_*", "rx_level*", "stall", "idle", "scan_out*"]

@@ -408,3 +408,57 @@ BAND written with commands in flight                    Applies from the next co
 CTRL.core_enable written 0 with commands outstanding    Closes the command port. Accepted commands are cut, dispatched and
                                                         completed normally
 ======================================================  ==========================================================================
+
+11 ECO revision
+===============
+
+The ECO revision is the base revision with ECO A and then ECO B applied to its
+routed database. Everything above holds for it, except where this section
+says otherwise. The lanes at each bank are channel 0, channel 1, host lane 0
+and host lane 1, and host lane k serves actuator k.
+
+11.1 ECO A: channel priority at the banks
+-----------------------------------------
+
+Each channel k has a count of priority grants, 0 to 4, cleared by the core
+reset. In a cycle in which some lane requests a bank, channel k is urgent when
+its inbound FIFO level (CHAN_STATUS chk_level in that cycle) is 12 or more and
+its count is below 4. The count then changes at the cycle's clock edge as
+given in the following table. In a cycle in which no lane requests any bank,
+the counts keep their values.
+
+=====================================  ===============
+Channel k in the cycle                 Count
+=====================================  ===============
+Granted and urgent                     Plus 1
+Granted and not urgent                 Unchanged
+Not granted, or not requesting         0
+=====================================  ===============
+
+At a bank that an urgent channel requests, neither host lane is granted, and
+the bank's round-robin chooses among the channels that request it. A host lane
+that is held off keeps its request, as a loser does. At every other bank, and
+whenever neither channel is urgent, the round-robin of the base revision
+decides. The round-robin pointer of a bank moves past each winner, whoever
+wins. A channel therefore wins over the host lanes for at most 4 grants in a
+row, and then only by the round-robin until it misses a grant. The base
+revision keeps plain round-robin.
+
+11.2 ECO B: overrun flags
+-------------------------
+
+CHAN_STATUS bits 17:16 become the overrun flags of the two channels, as given
+in the following table. A flag is set in each cycle in which CHAN_STATUS shows
+that channel's stall bit as 1, and is cleared by a write of CHAN_STATUS with a
+1 in its bit. A set and a clear in one cycle leave the flag set. A core reset
+clears both flags, and an APB reset leaves them.
+
+============  =====  ==============  ======  =====  ==================================================================
+Register      Bits   Field           Access  Reset  Description
+============  =====  ==============  ======  =====  ==================================================================
+CHAN_STATUS   16     ch0_overrun     RW1C    0      Channel 0 has stalled mid-sector since the flag was last cleared
+CHAN_STATUS   17     ch1_overrun     RW1C    0      Channel 1 has stalled mid-sector since the flag was last cleared
+============  =====  ==============  ======  =====  ==================================================================
+
+The other bits of CHAN_STATUS stay read-only, and a write of CHAN_STATUS has no
+other effect. In the base revision bits 17:16 read 0 and ignore writes.

@@ -425,7 +425,7 @@ reset. In a cycle in which some lane requests a bank, channel k is urgent when
 its inbound FIFO level (CHAN_STATUS chk_level in that cycle) is 12 or more and
 its count is below 4. The count then changes at the cycle's clock edge as
 given in the following table. In a cycle in which no lane requests any bank,
-the counts keep their values.
+or while the self-test runs, the counts keep their values.
 
 =====================================  ===============
 Channel k in the cycle                 Count

@@ -210,6 +210,7 @@ signoff:
 include tb/gate/gate.mk
 include flow/flat.mk
 include flow/targets.mk
+include flow/eco.mk
 
 # Tracks used in the channels between banks, from a global route of the top
 # (outside CI, which stops at global placement)

@@ -1,0 +1,54 @@
+# ------------------------------------------------------------------
+# eco.mk
+# ECO revision on the routed top
+# ------------------------------------------------------------------
+
+# The frozen sources stay as they are. The ECO's RTL and bench changes
+# (eco/*.patch) are applied to a copy in build/eco, which its synthesis,
+# sign-off configuration and benches read. The database change is the
+# ECO scripts, run on the signed-off top (variant closure) in the flow
+# variant eco.
+
+ECO_WORK     = $(ROOT)/build/eco
+ECO_PATCHES  = eco/eco_a.patch eco/eco_b.patch eco/eco_bench.patch
+ECO_RESULT   = $(TOP_WORK)/results/sky130hd/dpm/eco
+ECO_RTL      = $(filter-out $(ECO_WORK)/rtl/dpm_chan%, $(sort $(wildcard $(ECO_WORK)/rtl/*.sv)))
+ECO_BASE_DIR = $(TOP_WORK)/results/sky130hd/dpm/closure
+
+.PHONY: eco-sources eco-synth eco-round eco eco-arb-check eco-signoff
+
+eco-sources:
+	rm -rf $(ECO_WORK)/rtl $(ECO_WORK)/tb
+	mkdir -p $(ECO_WORK)
+	cp -r rtl tb $(ECO_WORK)/
+	for patch in $(ECO_PATCHES); do \
+	  patch -s -p1 -d $(ECO_WORK) < $$patch || exit 1; \
+	done
+	python3 flow/scripts/eco_design.py design.json $(ECO_WORK) > $(ECO_WORK)/design.json
+
+# The changed RTL, synthesised as the base was; equivalence compares the
+# ECO database with this netlist
+eco-synth: eco-sources
+	$(TOP_FLOW) FLOW_VARIANT=eco VERILOG_FILES="$(ECO_RTL)" synth
+
+# ECO A, then ECO B, on a copy of the signed-off top's database
+eco-round: eco-synth
+	cp $(ECO_BASE_DIR)/6_final.odb $(ECO_RESULT)/6_0_routed.odb
+	cp $(ECO_BASE_DIR)/6_final.sdc $(ECO_RESULT)/6_0_routed.sdc
+	$(TOP_FLOW) FLOW_VARIANT=eco RUN_SCRIPT=$(ROOT)/flow/scripts/eco_round.tcl \
+	  ECO_SCRIPTS="$(ROOT)/eco/eco_a.tcl $(ROOT)/eco/eco_b.tcl" RUN_LOG_NAME_STEM=6_0_eco run
+	cp $(ECO_RESULT)/6_1_fill.sdc $(ECO_RESULT)/6_final.sdc
+	$(TOP_FLOW) FLOW_VARIANT=eco do-6_report do-gds
+
+eco: eco-round
+
+# Unit check of the arbiter's channel priority, and its fault test
+eco-arb-check: eco-sources
+	tests/eco/run_arb.sh $(ECO_WORK)/rtl
+	tests/eco/run_arb_fault.sh
+
+eco-signoff: eco
+	mkdir -p $(VERDICTS)
+	signoff run signoff/dpm_eco.toml -j $(THREADS) --record > $(VERDICTS)/dpm_eco.log 2>&1 \
+	  && echo pass > $(VERDICTS)/dpm_eco || echo fail > $(VERDICTS)/dpm_eco
+	tail -3 $(VERDICTS)/dpm_eco.log

@@ -14,6 +14,7 @@ ECO_PATCHES  = eco/eco_a.patch eco/eco_b.patch eco/eco_bench.patch
 ECO_RESULT   = $(TOP_WORK)/results/sky130hd/dpm/eco
 ECO_RTL      = $(filter-out $(ECO_WORK)/rtl/dpm_chan%, $(sort $(wildcard $(ECO_WORK)/rtl/*.sv)))
 ECO_BASE_DIR = $(TOP_WORK)/results/sky130hd/dpm/closure
+ECO_SPEF_DIR ?= $(ROOT)/build/signoff/dpm/parasitics
 
 .PHONY: eco-sources eco-synth eco-round eco eco-arb-check eco-signoff
 
@@ -36,7 +37,8 @@ eco-round: eco-synth
 	cp $(ECO_BASE_DIR)/6_final.odb $(ECO_RESULT)/6_0_routed.odb
 	cp $(ECO_BASE_DIR)/6_final.sdc $(ECO_RESULT)/6_0_routed.sdc
 	$(TOP_FLOW) FLOW_VARIANT=eco RUN_SCRIPT=$(ROOT)/flow/scripts/eco_round.tcl \
-	  ECO_SCRIPTS="$(ROOT)/eco/eco_a.tcl $(ROOT)/eco/eco_b.tcl" RUN_LOG_NAME_STEM=6_0_eco run
+	  ECO_SCRIPTS="$(ROOT)/eco/eco_a.tcl $(ROOT)/eco/eco_b.tcl" ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
+	  RUN_LOG_NAME_STEM=6_0_eco run
 	cp $(ECO_RESULT)/6_1_fill.sdc $(ECO_RESULT)/6_final.sdc
 	$(TOP_FLOW) FLOW_VARIANT=eco do-6_report do-gds
 

@@ -1,0 +1,79 @@
+# ------------------------------------------------------------------
+# eco_a.tcl
+# Channel priority at the bank arbiter
+# ------------------------------------------------------------------
+
+# Sourced by eco_round.tcl. The arbiter's request inputs of the two host
+# lanes are held off where an urgent channel requests the same bank, and
+# each channel gets a count of priority grants on the arbiter's clock leaf.
+
+set reference [eco_inst {u_arb/first_lane[0]$_DFFE_PN0P_}]
+
+# Loads of a net inside the arbiter, through the repair buffers between
+proc arbiter_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match u_arb/* [$inst getName]]} {
+      lappend loads $iterm
+    } elseif {[regexp {__buf_[0-9]+$} [[$inst getMaster] getName]]} {
+      lappend loads {*}[arbiter_loads [[$inst findITerm X] getNet]]
+    }
+  }
+  return $loads
+}
+
+# ------------------------------------------------------------------
+# Urgent channels
+# ------------------------------------------------------------------
+
+for {set chan 0} {$chan < 2} {incr chan} {
+  set level [lmap bit {2 3 4} {eco_net "chan_level\[[expr {5 * $chan + $bit}]\]"}]
+  set count [lmap bit {0 1 2} {eco_new_net "u_arb/priority_count\[[expr {3 * $chan + $bit}]\]"}]
+
+  # Level of 12 or more, and fewer than 4 priority grants
+  set full [eco_out [eco_cell a21o_1 u_arb/eco_full_$chan [list A1 [lindex $level 1] A2 [lindex $level 0] B1 [lindex $level 2]]]]
+  set urgent($chan) [eco_out [eco_cell and2b_1 u_arb/eco_urgent_$chan [list A_N [lindex $count 2] B $full]]]
+  set request($chan) [eco_out [eco_cell and2_1 u_arb/eco_request_$chan [list A $urgent($chan) B [eco_net "lane_req_valid\[$chan\]"]]]]
+
+  # Count: cleared without a grant, plus 1 on a grant while urgent
+  set grant [eco_net "lane_gnt\[$chan\]"]
+  set carry [eco_out [eco_cell and2_1 u_arb/eco_carry_$chan [list A $urgent($chan) B [lindex $count 0]]]]
+  set next0 [eco_out [eco_cell xor2_1 u_arb/eco_next0_$chan [list A [lindex $count 0] B $urgent($chan)]]]
+  set next1 [eco_out [eco_cell xor2_1 u_arb/eco_next1_$chan [list A [lindex $count 1] B $carry]]]
+  set next2 [eco_out [eco_cell a31o_1 u_arb/eco_next2_$chan [list A1 $urgent($chan) A2 [lindex $count 1] A3 [lindex $count 0] B1 [lindex $count 2]]]]
+  foreach bit {0 1 2} next [list $next0 $next1 $next2] {
+    set data [eco_out [eco_cell and2_1 u_arb/eco_count_d[expr {3 * $chan + $bit}] [list A $grant B $next]]]
+    set flop [eco_flop sdfrtp_1 "u_arb/priority_count\[[expr {3 * $chan + $bit}]\]\$_DFFE_PN0P_" $reference [list D $data]]
+    eco_connect [$flop findITerm Q] [lindex $count $bit]
+  }
+}
+
+# ------------------------------------------------------------------
+# Host lanes held off
+# ------------------------------------------------------------------
+
+for {set host 0} {$host < 2} {incr host} {
+  set lane  [expr {$host + 2}]
+  set match {}
+  for {set chan 0} {$chan < 2} {incr chan} {
+    set same {}
+    foreach bit {0 1 2} {
+      lappend same [eco_out [eco_cell xnor2_1 u_arb/eco_same${bit}_${chan}_$host \
+        [list A [eco_net "lane_req_bank\[[expr {3 * $chan + $bit}]\]"] B [eco_net "lane_req_bank\[[expr {3 * $lane + $bit}]\]"]]]]
+    }
+    lappend match [eco_out [eco_cell and4_1 u_arb/eco_match_${chan}_$host \
+      [list A [lindex $same 0] B [lindex $same 1] C [lindex $same 2] D $request($chan)]]]
+  }
+  set free  [eco_out [eco_cell nor2_1 u_arb/eco_free_$host [list A [lindex $match 0] B [lindex $match 1]]]]
+  set valid [eco_net "lane_req_valid\[$lane\]"]
+  set loads [arbiter_loads $valid]
+  set held  [eco_out [eco_cell and2_2 u_arb/eco_request_valid_$lane [list A $valid B $free]]]
+  foreach iterm $loads {
+    eco_connect $iterm $held
+  }
+  puts "eco_a: [llength $loads] arbiter loads of lane $lane's request moved behind its hold"
+}

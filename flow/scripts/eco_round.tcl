@@ -1,0 +1,354 @@
+# ------------------------------------------------------------------
+# eco_round.tcl
+# Functional ECO on the routed top
+# ------------------------------------------------------------------
+
+# Run through the flow's 'run' target in the variant eco, on a copy of the
+# signed-off top as 6_0_routed.odb. ECO_SCRIPTS lists the netlist changes,
+# applied in order; each creates cells with eco_cell and eco_flop. Only the
+# new cells are placed, every other cell stays where it is, and only the
+# nets that changed are routed again.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_0_routed.odb 6_0_routed.sdc
+
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+
+# ------------------------------------------------------------------
+# Netlist helpers
+# ------------------------------------------------------------------
+
+# The database escapes the brackets of bus bits in names
+proc db_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+proc eco_net {name} {
+  set net [[ord::get_db_block] findNet [db_name $name]]
+  if {$net eq "NULL"} {
+    error "eco: no net $name"
+  }
+  return $net
+}
+
+proc eco_inst {name} {
+  set inst [[ord::get_db_block] findInst [db_name $name]]
+  if {$inst eq "NULL"} {
+    error "eco: no instance $name"
+  }
+  return $inst
+}
+
+proc eco_new_net {name} {
+  set block [ord::get_db_block]
+  if {[$block findNet [db_name $name]] ne "NULL"} {
+    error "eco: net $name exists already"
+  }
+  set net [odb::dbNet_create $block [db_name $name]]
+  $net setSigType SIGNAL
+  dict set ::eco_touched [$net getName] $net
+  return $net
+}
+
+proc eco_connect {iterm net} {
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    dict set ::eco_touched [$old getName] $old
+    $iterm disconnect
+  }
+  $iterm connect $net
+  dict set ::eco_touched [$net getName] $net
+}
+
+# A new cell, its pins given as a list of pin and net
+proc eco_cell {master name pins} {
+  set block [ord::get_db_block]
+  set cell  [[ord::get_db] findMaster sky130_fd_sc_hd__$master]
+  if {$cell eq "NULL"} {
+    error "eco: no master $master"
+  }
+  set inst [odb::dbInst_create $block $cell [db_name $name]]
+  foreach {pin net} $pins {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+      error "eco: $master has no pin $pin"
+    }
+    eco_connect $iterm $net
+  }
+  lappend ::eco_cells $inst
+  return $inst
+}
+
+# A new scan flop on the clock leaf, reset and scan enable of a reference
+# flop of the same clock. It joins the scan chain after the reference.
+proc eco_flop {master name reference pins} {
+  set flop [eco_cell $master $name $pins]
+  foreach pin {CLK RESET_B SET_B SCE} {
+    set iterm [$flop findITerm $pin]
+    if {$iterm ne "NULL"} {
+      set net [[$reference findITerm $pin] getNet]
+      if {$net eq "NULL"} {
+        error "eco: [$reference getName] has no net on $pin"
+      }
+      eco_connect $iterm $net
+    }
+  }
+  dict lappend ::eco_chain [$reference getName] $flop
+  return $flop
+}
+
+# The output net of a new cell
+proc eco_out {inst} {
+  foreach pin {X Y Q} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL"} {
+      set name [string map {\\[ [ \\] ]} [$inst getName]]
+      set net [eco_new_net ${name}_$pin]
+      eco_connect $iterm $net
+      return $net
+    }
+  }
+  error "eco: [$inst getName] has no output"
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Input pins of the logic ahead of a net, to a depth, stopping at registers
+proc fan_in {net depth} {
+  set pins {}
+  set driver [driver_of $net]
+  if {$depth == 0 || $driver eq "NULL" || [[[$driver getInst] getMaster] isSequential]} {
+    return $pins
+  }
+  foreach iterm [[$driver getInst] getITerms] {
+    set input [$iterm getNet]
+    if {[$iterm isInputSignal] && $input ne "NULL"} {
+      lappend pins $iterm {*}[fan_in $input [expr {$depth - 1}]]
+    }
+  }
+  return $pins
+}
+
+# ------------------------------------------------------------------
+# Parasitics and start
+# ------------------------------------------------------------------
+
+if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
+  foreach {corner file} {slow ss_100C_1v60.spef fast ff_n40C_1v95.spef} {
+    read_spef -corner $corner [file join $::env(ECO_SPEF_DIR) $file]
+  }
+}
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+remove_fillers
+
+array set before {}
+foreach inst [$block getInsts] {
+  set before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+set start_cells [llength [$block getInsts]]
+
+global_route -start_incremental
+
+# ------------------------------------------------------------------
+# Netlist changes
+# ------------------------------------------------------------------
+
+set ::eco_cells   {}
+set ::eco_touched [dict create]
+set ::eco_chain   [dict create]
+foreach script $::env(ECO_SCRIPTS) {
+  puts "eco: [file tail $script]"
+  source $script
+}
+global_connect
+
+# Cells that drive nothing now, such as buffers whose loads moved to new
+# nets and tie cells of bits that the ECO drives
+proc unloaded {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || [$master isSequential]} {
+      continue
+    }
+    set loads   0
+    set outputs 0
+    set touched 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [dict exists $::eco_touched [$net getName]]} {
+        set touched 1
+      }
+      if {[$iterm isOutputSignal]} {
+        incr outputs
+        if {$net ne "NULL"} {
+          incr loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+        }
+      }
+    }
+    if {$touched && $outputs > 0 && $loads == 0} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+set removed {}
+while {[llength [set dead [unloaded]]] > 0} {
+  foreach inst $dead {
+    puts "eco: [$inst getName] ([[$inst getMaster] getName]) drives nothing and is removed"
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set ::eco_touched [$net getName] $net
+      }
+    }
+    lappend removed [$inst getName]
+    odb::dbInst_destroy $inst
+  }
+}
+
+# ------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------
+
+# New flops follow their reference flop in its chain, ahead of the flop
+# that the reference fed
+dict for {name flops} $::eco_chain {
+  set reference [$block findInst $name]
+  set out [[$reference findITerm Q] getNet]
+  set next {}
+  foreach iterm [$out getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SCD"} {
+      lappend next $iterm
+    }
+  }
+  if {[llength $next] != 1} {
+    error "eco: [llength $next] chain successors of $name"
+  }
+  set previous $out
+  foreach flop $flops {
+    eco_connect [$flop findITerm SCD] $previous
+    set previous [[$flop findITerm Q] getNet]
+  }
+  eco_connect [lindex $next 0] $previous
+  puts "eco: [llength $flops] flops join the chain after $name"
+}
+
+# ------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------
+
+# Each new cell starts at the mean of the cells on its signal nets, which
+# are few (clock, reset and scan enable nets are left out), and the
+# estimate is repeated so that chains of new cells settle
+proc near {inst} {
+  set xs {}
+  set ys {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 16 ||
+        [lsearch -exact {CLK RESET_B SET_B SCE} [[$iterm getMTerm] getName]] >= 0} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if {$cell ne $inst && [$cell getPlacementStatus] ne "NONE"} {
+        lassign [$cell getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+  if {[llength $xs] == 0} {
+    error "eco: [$inst getName] has no placed neighbour"
+  }
+  return [list [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]]
+}
+for {set pass 0} {$pass < 4} {incr pass} {
+  foreach inst $::eco_cells {
+    $inst setLocation {*}[near $inst]
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Every cell of the base stays where it is
+set locked {}
+foreach inst [$block getInsts] {
+  if {[info exists before([$inst getName])] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists before($name)] && [lrange $before($name) 1 2] ne [$inst getLocation]} {
+    incr moved
+  }
+}
+puts "eco: [llength $::eco_cells] cells added, [llength $removed] removed, $moved of $start_cells moved"
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_checks -path_delay max -through [get_pins -of_objects [get_cells [lmap inst $::eco_cells {$inst getName}]]] \
+  -format full_clock_expanded -digits 3
+
+# ------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------
+
+dict for {name net} $::eco_touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [dict size $::eco_touched] nets to route"
+global_route -end_incremental
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1]
+if {[env_var_exists_and_non_empty OR_SEED]} {
+  lappend route_args -or_seed $::env(OR_SEED)
+}
+detailed_route {*}$route_args
+
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
+if {![design_is_routed]} {
+  error "eco: unrouted nets remain"
+}
+
+# ------------------------------------------------------------------
+# Fill and result
+# ------------------------------------------------------------------
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

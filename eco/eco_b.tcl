@@ -17,12 +17,10 @@ set block [ord::get_db_block]
 set write_reference [eco_inst {u_apb/bridge_wdata[3]$_DFFE_PP_}]
 set enable [[$write_reference findITerm DE] getNet]
 foreach bit {16 17} {
-  set port [$block findBTerm [db_name "apb_pwdata\[$bit\]"]]
-  if {$port eq "NULL" || [$port getNet] ne "NULL"} {
-    error "eco_b: apb_pwdata\[$bit\] is missing or already read"
+  set pin [eco_net "apb_pwdata\[$bit\]"]
+  if {[llength [$pin getITerms]] != 0} {
+    error "eco_b: apb_pwdata\[$bit\] is read already"
   }
-  set pin [eco_new_net "apb_pwdata\[$bit\]"]
-  $port connect $pin
   set data [eco_out [eco_cell buf_2 eco_input_pwdata$bit [list A $pin]]]
   set flop [eco_flop sedfxtp_1 "u_apb/bridge_wdata\[$bit\]\$_DFFE_PP_" $write_reference [list D $data DE $enable]]
   set wdata($bit) [eco_new_net "bridge_wdata\[$bit\]"]

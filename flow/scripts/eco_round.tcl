@@ -24,8 +24,12 @@ proc db_name {name} {
   return [string map {[ \\[ ] \\]} $name]
 }
 
+# Port nets keep their plain names
 proc eco_net {name} {
   set net [[ord::get_db_block] findNet [db_name $name]]
+  if {$net eq "NULL"} {
+    set net [[ord::get_db_block] findNet $name]
+  }
   if {$net eq "NULL"} {
     error "eco: no net $name"
   }

@@ -7,7 +7,16 @@
 # lanes are held off where an urgent channel requests the same bank, and
 # each channel gets a count of priority grants on the arbiter's clock leaf.
 
-set reference [eco_inst {u_arb/first_lane[0]$_DFFE_PN0P_}]
+set reference [eco_register {u_arb/first_lane[0]}]
+
+# Channel signals at the partition pins, host lanes' at their registers
+proc channel_pin {chan pin} {
+  return [eco_pin [eco_inst u_chan$chan] $pin]
+}
+
+proc host_register {host name} {
+  return [eco_pin [eco_register "u_host/g_lane\[$host\].u_lane/$name"] Q]
+}
 
 # Loads of a net inside the arbiter, through the repair buffers between
 proc arbiter_loads {net} {
@@ -31,16 +40,16 @@ proc arbiter_loads {net} {
 # ------------------------------------------------------------------
 
 for {set chan 0} {$chan < 2} {incr chan} {
-  set level [lmap bit {2 3 4} {eco_net "chan_level\[[expr {5 * $chan + $bit}]\]"}]
+  set level [lmap bit {2 3 4} {channel_pin $chan "rx_level\[$bit\]"}]
   set count [lmap bit {0 1 2} {eco_new_net "u_arb/priority_count\[[expr {3 * $chan + $bit}]\]"}]
 
   # Level of 12 or more, and fewer than 4 priority grants
   set full [eco_out [eco_cell a21o_1 u_arb/eco_full_$chan [list A1 [lindex $level 1] A2 [lindex $level 0] B1 [lindex $level 2]]]]
   set urgent($chan) [eco_out [eco_cell and2b_1 u_arb/eco_urgent_$chan [list A_N [lindex $count 2] B $full]]]
-  set request($chan) [eco_out [eco_cell and2_1 u_arb/eco_request_$chan [list A $urgent($chan) B [eco_net "lane_req_valid\[$chan\]"]]]]
+  set request($chan) [eco_out [eco_cell and2_1 u_arb/eco_request_$chan [list A $urgent($chan) B [channel_pin $chan lane_req_valid]]]]
 
   # Count: cleared without a grant, plus 1 on a grant while urgent
-  set grant [eco_net "lane_gnt\[$chan\]"]
+  set grant [channel_pin $chan lane_gnt]
   set carry [eco_out [eco_cell and2_1 u_arb/eco_carry_$chan [list A $urgent($chan) B [lindex $count 0]]]]
   set next0 [eco_out [eco_cell xor2_1 u_arb/eco_next0_$chan [list A [lindex $count 0] B $urgent($chan)]]]
   set next1 [eco_out [eco_cell xor2_1 u_arb/eco_next1_$chan [list A [lindex $count 1] B $carry]]]
@@ -63,13 +72,13 @@ for {set host 0} {$host < 2} {incr host} {
     set same {}
     foreach bit {0 1 2} {
       lappend same [eco_out [eco_cell xnor2_1 u_arb/eco_same${bit}_${chan}_$host \
-        [list A [eco_net "lane_req_bank\[[expr {3 * $chan + $bit}]\]"] B [eco_net "lane_req_bank\[[expr {3 * $lane + $bit}]\]"]]]]
+        [list A [channel_pin $chan "lane_req_bank\[$bit\]"] B [host_register $host "lane_req_bank\[$bit\]"]]]]
     }
     lappend match [eco_out [eco_cell and4_1 u_arb/eco_match_${chan}_$host \
       [list A [lindex $same 0] B [lindex $same 1] C [lindex $same 2] D $request($chan)]]]
   }
   set free  [eco_out [eco_cell nor2_1 u_arb/eco_free_$host [list A [lindex $match 0] B [lindex $match 1]]]]
-  set valid [eco_net "lane_req_valid\[$lane\]"]
+  set valid [host_register $host lane_req_valid]
   set loads [arbiter_loads $valid]
   set held  [eco_out [eco_cell and2_2 u_arb/eco_request_valid_$lane [list A $valid B $free]]]
   foreach iterm $loads {

@@ -14,7 +14,7 @@ set block [ord::get_db_block]
 # Write data bits 17:16 in the APB half
 # ------------------------------------------------------------------
 
-set write_reference [eco_inst {u_apb/bridge_wdata[3]$_DFFE_PP_}]
+set write_reference [eco_register {u_apb/bridge_wdata[3]}]
 set enable [[$write_reference findITerm DE] getNet]
 foreach bit {16 17} {
   set pin [eco_net "apb_pwdata\[$bit\]"]
@@ -31,39 +31,40 @@ foreach bit {16 17} {
 # CHAN_STATUS decode
 # ------------------------------------------------------------------
 
-set address [lmap bit {0 1 2 3 4 5 6 7 8 9 10 11} {eco_net "bridge_addr\[$bit\]"}]
+set address [lmap bit {0 1 2 3 4 5 6 7 8 9 10 11} {eco_pin [eco_register "u_apb/bridge_addr\[$bit\]"] Q}]
 set low  [eco_out [eco_cell nor4_1 u_regs/eco_address_low [list A [lindex $address 0] B [lindex $address 1] C [lindex $address 2] D [lindex $address 3]]]]
 set mid  [eco_out [eco_cell nor4_1 u_regs/eco_address_mid [list A [lindex $address 5] B [lindex $address 6] C [lindex $address 7] D [lindex $address 8]]]]
 set high [eco_out [eco_cell nor3_1 u_regs/eco_address_high [list A [lindex $address 9] B [lindex $address 10] C [lindex $address 11]]]]
 set chan_status [eco_out [eco_cell and4_1 u_regs/eco_chan_status [list A $low B $mid C $high D [lindex $address 4]]]]
 
-set access [eco_net u_regs/access]
-set clear  [eco_out [eco_cell and3_1 u_regs/eco_clear [list A $access B [eco_net bridge_write] C $chan_status]]]
+# The read data registers' enable is the access strobe
+set read_reference [eco_register {u_regs/bridge_rdata[13]}]
+set access [eco_pin $read_reference DE]
+set write  [eco_pin [eco_register u_apb/bridge_write] Q]
+set clear  [eco_out [eco_cell and3_1 u_regs/eco_clear [list A $access B $write C $chan_status]]]
 
 # ------------------------------------------------------------------
 # Flags and read data
 # ------------------------------------------------------------------
 
-set flag_reference [eco_inst {u_regs/core_enable$_DFFE_PN0P_}]
-set read_reference [eco_inst {u_regs/bridge_rdata[13]$_SDFFCE_PN0P_}]
-set read_enable    [[$read_reference findITerm DE] getNet]
+set flag_reference [eco_register u_regs/core_enable]
 foreach chan {0 1} bit {16 17} {
   set flag [eco_new_net "u_regs/overrun\[$chan\]"]
 
   # A stall in the cycle of a clearing write leaves the flag set
   set keep [eco_out [eco_cell nand2_1 u_regs/eco_keep_$chan [list A $clear B $wdata($bit)]]]
-  set next [eco_out [eco_cell a21o_1 u_regs/eco_overrun_d$chan [list A1 $flag A2 $keep B1 [eco_net "chan_stall\[$chan\]"]]]]
+  set next [eco_out [eco_cell a21o_1 u_regs/eco_overrun_d$chan [list A1 $flag A2 $keep B1 [eco_pin [eco_inst u_chan$chan] stall]]]]
   set flop [eco_flop sdfrtp_1 "u_regs/overrun\[$chan\]\$_DFF_PN0_" $flag_reference [list D $next]]
   eco_connect [$flop findITerm Q] $flag
 
   set value [eco_out [eco_cell and2_1 u_regs/eco_read_$bit [list A $chan_status B $flag]]]
-  set flop  [eco_flop sedfxtp_1 "u_regs/bridge_rdata\[$bit\]\$_SDFFCE_PN0P_" $read_reference [list D $value DE $read_enable]]
+  set flop  [eco_flop sedfxtp_1 "u_regs/bridge_rdata\[$bit\]\$_SDFFCE_PN0P_" $read_reference [list D $value DE $access]]
   set rdata [eco_new_net "bridge_rdata\[$bit\]"]
   eco_connect [$flop findITerm Q] $rdata
 
   # The APB half's read data register took a tie cell for this bit
   set tied 0
-  set prdata [eco_inst "u_apb/apb_prdata\[$bit\]\$_SDFFE_PP0P_"]
+  set prdata [eco_register "u_apb/apb_prdata\[$bit\]"]
   foreach iterm [fan_in [[$prdata findITerm D] getNet] 4] {
     set driver [driver_of [$iterm getNet]]
     if {$driver ne "NULL" && [regexp {__conb_1$} [[[$driver getInst] getMaster] getName]]} {

@@ -44,6 +44,33 @@ proc eco_inst {name} {
   return $inst
 }
 
+# A register by its RTL name, whatever cell synthesis chose for it
+proc eco_register {name} {
+  if {![info exists ::eco_registers]} {
+    set ::eco_registers [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+      set full [string map {\\[ [ \\] ]} [$inst getName]]
+      set cut  [string first {$_} $full]
+      if {$cut > 0} {
+        dict lappend ::eco_registers [string range $full 0 [expr {$cut - 1}]] $inst
+      }
+    }
+  }
+  if {![dict exists $::eco_registers $name] || [llength [dict get $::eco_registers $name]] != 1} {
+    error "eco: no single register $name"
+  }
+  return [dict get $::eco_registers $name]
+}
+
+# The net on a pin
+proc eco_pin {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "eco: no net on [$inst getName]/$pin"
+  }
+  return [$iterm getNet]
+}
+
 proc eco_new_net {name} {
   set block [ord::get_db_block]
   if {[$block findNet [db_name $name]] ne "NULL"} {

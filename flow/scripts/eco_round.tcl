@@ -279,9 +279,11 @@ dict for {name flops} $::eco_chain {
 # Placement
 # ------------------------------------------------------------------
 
-# Each new cell starts at the mean of the cells on its signal nets, which
-# are few (clock, reset and scan enable nets are left out), and the
-# estimate is repeated so that chains of new cells settle
+# Each new cell starts at the mean of the pins of standard cells on its
+# signal nets, which are few (clock, reset and scan enable nets are left
+# out). Partition and port pins are left out too, since the new logic
+# belongs beside the unit whose registers it feeds, not halfway to the
+# die's edge. The estimate is repeated so that chains of new cells settle.
 proc near {inst} {
   set xs {}
   set ys {}
@@ -293,27 +295,30 @@ proc near {inst} {
     }
     foreach other [$net getITerms] {
       set cell [$other getInst]
-      if {$cell ne $inst && [$cell getPlacementStatus] ne "NONE"} {
-        lassign [$cell getLocation] x y
+      if {$cell ne $inst && [$cell getPlacementStatus] ne "NONE" && ![[$cell getMaster] isBlock]} {
+        lassign [$other getAvgXY] found x y
         lappend xs $x
         lappend ys $y
       }
     }
-    foreach bterm [$net getBTerms] {
-      set box [$bterm getBBox]
-      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
   }
   if {[llength $xs] == 0} {
-    error "eco: [$inst getName] has no placed neighbour"
+    return {}
   }
   return [list [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]]
 }
 for {set pass 0} {$pass < 4} {incr pass} {
   foreach inst $::eco_cells {
-    $inst setLocation {*}[near $inst]
-    $inst setPlacementStatus PLACED
+    set place [near $inst]
+    if {$place ne ""} {
+      $inst setLocation {*}$place
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+foreach inst $::eco_cells {
+  if {[$inst getPlacementStatus] eq "NONE"} {
+    error "eco: [$inst getName] has no placed neighbour"
   }
 }
 
@@ -331,6 +336,45 @@ foreach inst $locked {
 }
 check_placement -verbose
 
+
+# ------------------------------------------------------------------
+# Repair of the new logic
+# ------------------------------------------------------------------
+
+# Cells of the base are held, so that repair sizes and buffers only the new
+# cells. Every net is estimated from placement here, routed ones too.
+estimate_parasitics -placement
+foreach inst [$block getInsts] {
+  if {[info exists before([$inst getName])]} {
+    $inst setDoNotTouch 1
+  }
+}
+repair_design -verbose
+repair_timing -setup -setup_margin 0.2 -verbose
+repair_timing -hold -hold_margin 0.1 -verbose
+foreach inst [$block getInsts] {
+  if {[info exists before([$inst getName])]} {
+    $inst setDoNotTouch 0
+  } elseif {[lsearch -exact $::eco_cells $inst] < 0} {
+    lappend ::eco_cells $inst
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set ::eco_touched [$net getName] $net
+      }
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {[info exists before([$inst getName])] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
 set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -339,12 +383,11 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: [llength $::eco_cells] cells added, [llength $removed] removed, $moved of $start_cells moved"
-
-estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
-report_checks -path_delay max -through [get_pins -of_objects [get_cells [lmap inst $::eco_cells {$inst getName}]]] \
+report_checks -path_delay max -through [get_pins -of_objects [get_cells {*/eco_* eco_*}]] -group_path_count 5 \
   -format full_clock_expanded -digits 3
+report_checks -path_delay min -through [get_pins -of_objects [get_cells {*/eco_* eco_*}]] -digits 3
 
 # ------------------------------------------------------------------
 # Routing

@@ -341,30 +341,46 @@ check_placement -verbose
 # Repair of the new logic
 # ------------------------------------------------------------------
 
-# Cells of the base are held, so that repair sizes and buffers only the new
-# cells. Every net is estimated from placement here, routed ones too.
-estimate_parasitics -placement
-foreach inst [$block getInsts] {
-  if {[info exists before([$inst getName])]} {
-    $inst setDoNotTouch 1
+# Each new cell takes a drive strength for the wire and loads on its
+# output, judged from the placed pins; the base's cells are left as they are
+proc output_length {inst} {
+  set block [ord::get_db_block]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach other [[$iterm getNet] getITerms] {
+      lassign [$other getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    return [list [$block dbuToMicrons [expr {$width + $height}]] [expr {[llength $xs] - 1}]]
   }
+  return {0 0}
 }
-repair_design -verbose
-repair_timing -setup -setup_margin 0.2 -verbose
-repair_timing -hold -hold_margin 0.1 -verbose
-foreach inst [$block getInsts] {
-  if {[info exists before([$inst getName])]} {
-    $inst setDoNotTouch 0
-  } elseif {[lsearch -exact $::eco_cells $inst] < 0} {
-    lappend ::eco_cells $inst
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-        dict set ::eco_touched [$net getName] $net
+foreach inst $::eco_cells {
+  set name [[$inst getMaster] getName]
+  if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_([0-9]+)$} $name -> kind size]} {
+    continue
+  }
+  lassign [output_length $inst] length loads
+  set want [expr {$length > 400 || $loads > 8 ? 4 : ($length > 100 || $loads > 3 ? 2 : 1)}]
+  foreach larger [dict get {1 {1 2} 2 {2 4 1} 4 {4 2 1}} $want] {
+    set master [[ord::get_db] findMaster ${kind}_$larger]
+    if {$master ne "NULL"} {
+      if {$larger != $size} {
+        $inst swapMaster $master
+        puts "eco: [$inst getName] to ${kind}_$larger for [format %.0f $length] um and $loads loads"
       }
+      break
     }
   }
 }
+
 foreach inst [$block getInsts] {
   if {[info exists before([$inst getName])] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
@@ -383,6 +399,9 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: [llength $::eco_cells] cells added, [llength $removed] removed, $moved of $start_cells moved"
+
+# Every net estimated from placement, routed ones too
+estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_checks -path_delay max -through [get_pins -of_objects [get_cells {*/eco_* eco_*}]] -group_path_count 5 \

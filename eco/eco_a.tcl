@@ -35,6 +35,17 @@ proc arbiter_loads {net} {
   return $loads
 }
 
+# The copy of a signal that reaches the arbiter. Host lane registers lie a
+# millimetre from it, behind repeaters; the new logic taps the signal there,
+# so that the register does not drive a second long wire.
+proc at_arbiter {net} {
+  set loads [arbiter_loads $net]
+  if {[llength $loads] == 0} {
+    error "eco_a: [$net getName] does not reach the arbiter"
+  }
+  return [[lindex $loads 0] getNet]
+}
+
 # ------------------------------------------------------------------
 # Urgent channels
 # ------------------------------------------------------------------
@@ -46,7 +57,7 @@ for {set chan 0} {$chan < 2} {incr chan} {
   # Level of 12 or more, and fewer than 4 priority grants
   set full [eco_out [eco_cell a21o_1 u_arb/eco_full_$chan [list A1 [lindex $level 1] A2 [lindex $level 0] B1 [lindex $level 2]]]]
   set urgent($chan) [eco_out [eco_cell and2b_1 u_arb/eco_urgent_$chan [list A_N [lindex $count 2] B $full]]]
-  set request($chan) [eco_out [eco_cell and2_1 u_arb/eco_request_$chan [list A $urgent($chan) B [channel_pin $chan lane_req_valid]]]]
+  set request($chan) [eco_out [eco_cell and2_1 u_arb/eco_request_$chan [list A $urgent($chan) B [at_arbiter [channel_pin $chan lane_req_valid]]]]]
 
   # Count: cleared without a grant, plus 1 on a grant while urgent
   set grant [channel_pin $chan lane_gnt]
@@ -65,22 +76,27 @@ for {set chan 0} {$chan < 2} {incr chan} {
 # Host lanes held off
 # ------------------------------------------------------------------
 
+# Three stages from the host lane's bank to the arbiter: bit compare, a
+# NAND over the bits and the channel's urgent request, and an AND with the
+# lane's request, since the lane's path through the arbiter to its own
+# write pointer had 0.44 ns to spare in the base
 for {set host 0} {$host < 2} {incr host} {
-  set lane  [expr {$host + 2}]
-  set match {}
+  set lane    [expr {$host + 2}]
+  set valid   [host_register $host lane_req_valid]
+  set loads   [arbiter_loads $valid]
+  set clear   {}
   for {set chan 0} {$chan < 2} {incr chan} {
     set same {}
     foreach bit {0 1 2} {
-      lappend same [eco_out [eco_cell xnor2_1 u_arb/eco_same${bit}_${chan}_$host \
-        [list A [channel_pin $chan "lane_req_bank\[$bit\]"] B [host_register $host "lane_req_bank\[$bit\]"]]]]
+      set channel_bank [at_arbiter [channel_pin $chan "lane_req_bank\[$bit\]"]]
+      set host_bank    [at_arbiter [host_register $host "lane_req_bank\[$bit\]"]]
+      lappend same [eco_out [eco_cell xnor2_1 u_arb/eco_same${bit}_${chan}_$host [list A $channel_bank B $host_bank]]]
     }
-    lappend match [eco_out [eco_cell and4_1 u_arb/eco_match_${chan}_$host \
+    lappend clear [eco_out [eco_cell nand4_1 u_arb/eco_clear_${chan}_$host \
       [list A [lindex $same 0] B [lindex $same 1] C [lindex $same 2] D $request($chan)]]]
   }
-  set free  [eco_out [eco_cell nor2_1 u_arb/eco_free_$host [list A [lindex $match 0] B [lindex $match 1]]]]
-  set valid [host_register $host lane_req_valid]
-  set loads [arbiter_loads $valid]
-  set held  [eco_out [eco_cell and2_2 u_arb/eco_request_valid_$lane [list A $valid B $free]]]
+  set held [eco_out [eco_cell and3_2 u_arb/eco_request_valid_$lane \
+    [list A [at_arbiter $valid] B [lindex $clear 0] C [lindex $clear 1]]]]
   foreach iterm $loads {
     eco_connect $iterm $held
   }

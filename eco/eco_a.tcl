@@ -26,10 +26,10 @@ proc arbiter_loads {net} {
       continue
     }
     set inst [$iterm getInst]
-    if {[string match u_arb/* [$inst getName]]} {
-      lappend loads $iterm
-    } elseif {[regexp {__buf_[0-9]+$} [[$inst getMaster] getName]]} {
+    if {[regexp {__buf_[0-9]+$} [[$inst getMaster] getName]]} {
       lappend loads {*}[arbiter_loads [[$inst findITerm X] getNet]]
+    } elseif {[string match u_arb/* [$inst getName]]} {
+      lappend loads $iterm
     }
   }
   return $loads
@@ -54,10 +54,14 @@ for {set chan 0} {$chan < 2} {incr chan} {
   set level [lmap bit {2 3 4} {channel_pin $chan "rx_level\[$bit\]"}]
   set count [lmap bit {0 1 2} {eco_new_net "u_arb/priority_count\[[expr {3 * $chan + $bit}]\]"}]
 
-  # Level of 12 or more, and fewer than 4 priority grants
+  # Level of 12 or more, and fewer than 4 priority grants. The request
+  # takes the level bits in one AND-OR stage, because the partition's
+  # status pins reach the arbiter as late as the host lanes' requests.
   set full [eco_out [eco_cell a21o_1 u_arb/eco_full_$chan [list A1 [lindex $level 1] A2 [lindex $level 0] B1 [lindex $level 2]]]]
   set urgent($chan) [eco_out [eco_cell and2b_1 u_arb/eco_urgent_$chan [list A_N [lindex $count 2] B $full]]]
-  set request($chan) [eco_out [eco_cell and2_1 u_arb/eco_request_$chan [list A $urgent($chan) B [at_arbiter [channel_pin $chan lane_req_valid]]]]]
+  set enabled [eco_out [eco_cell and2b_1 u_arb/eco_enabled_$chan [list A_N [lindex $count 2] B [at_arbiter [channel_pin $chan lane_req_valid]]]]]
+  set request($chan) [eco_out [eco_cell a32o_1 u_arb/eco_request_$chan \
+    [list A1 [lindex $level 1] A2 [lindex $level 0] A3 $enabled B1 [lindex $level 2] B2 $enabled]]]
 
   # Count: cleared without a grant, plus 1 on a grant while urgent
   set grant [channel_pin $chan lane_gnt]

@@ -108,7 +108,26 @@ proc eco_cell {master name pins} {
     eco_connect $iterm $net
   }
   lappend ::eco_cells $inst
+  if {[llength $::eco_anchor] == 2} {
+    $inst setLocation {*}$::eco_anchor
+    $inst setPlacementStatus PLACED
+    dict set ::eco_anchored [$inst getName] 1
+  }
   return $inst
+}
+
+# Cells created while an anchor is set start there, not beside their nets
+set ::eco_anchor   {}
+set ::eco_anchored [dict create]
+proc eco_anchor_at {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set ::eco_anchor [list [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]]
 }
 
 # A new scan flop on the clock leaf, reset and scan enable of a reference
@@ -309,6 +328,9 @@ proc near {inst} {
 }
 for {set pass 0} {$pass < 4} {incr pass} {
   foreach inst $::eco_cells {
+    if {[dict exists $::eco_anchored [$inst getName]]} {
+      continue
+    }
     set place [near $inst]
     if {$place ne ""} {
       $inst setLocation {*}$place

@@ -1,0 +1,50 @@
+# ------------------------------------------------------------------
+# dpm_eco.toml
+# Sign-off configuration of the ECO revision
+# ------------------------------------------------------------------
+
+include  = ["signoff/dpm.limits.toml", "signoff/dpm_top.toml"]
+design   = "build/eco/design.json"
+patience = 4
+
+[files]
+synth = "build/dpm/results/sky130hd/dpm/eco/1_2_yosys.v"
+odb   = "build/dpm/results/sky130hd/dpm/eco/6_final.odb"
+gds   = "build/dpm/results/sky130hd/dpm/eco/6_final.gds"
+
+# ------------------------------------------------------------------
+# ECO bounds
+# ------------------------------------------------------------------
+
+# ECO A then ECO B on the signed-off base; macros, ports, pins and the
+# outline stay as they are
+[frozen]
+start  = "build/dpm/results/sky130hd/dpm/closure/6_final.odb"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "ECO A and ECO B change the top's logic on the routed base"
+
+# At most 150 cells added, and at most 1% of the base's placed cells moved
+[[goal]]
+figure = "cells_added"
+max    = 150
+
+[[goal]]
+figure = "moved_share"
+value  = "cells_moved / placed_cells * 100"
+max    = 1.0
+
+# ------------------------------------------------------------------
+# Netlist structure
+# ------------------------------------------------------------------
+
+# ECO B reads write data bits 17:16
+[[allow]]
+what   = "unread_input"
+names  = ["apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]",
+          "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]",
+          "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]",
+          "apb_pwdata[18]", "apb_pwdata[19]",
+          "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]",
+          "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]",
+          "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register field but the overrun flags is wider than 4 bits, so other write data above bit 3 is ignored"

@@ -176,7 +176,8 @@ closure-round:
 # ------------------------------------------------------------------
 
 # Both levels to GDS, the sign-off command on each, then the project's own
-# checks of what the command does not measure. The partition is signed off
+# checks of what the command does not measure; then the ECO revision, its
+# sign-off and the same checks on it. The partition is signed off
 # while the top is built; the top's run reads the partition's report. A
 # level's verdict other than SIGNOFF PASS is recorded and the run goes on,
 # so that every check reports. Each run writes its figures to
@@ -201,7 +202,9 @@ signoff:
 	$(MAKE) --no-print-directory -j 2 chan-signoff top-signoff VIEW_SOURCE=6_final
 	status=0; \
 	flow/scripts/own_checks.sh $(OWN_CHECKS) || status=1; \
-	for level in dpm_chan dpm; do \
+	$(MAKE) --no-print-directory eco-signoff VIEW_SOURCE=6_final || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	for level in dpm_chan dpm dpm_eco; do \
 	  echo "$$level: sign-off $$(cat $(VERDICTS)/$$level)"; \
 	  grep -qx pass $(VERDICTS)/$$level || status=1; \
 	done; \

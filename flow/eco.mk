@@ -16,7 +16,7 @@ ECO_RTL      = $(filter-out $(ECO_WORK)/rtl/dpm_chan%, $(sort $(wildcard $(ECO_W
 ECO_BASE_DIR = $(TOP_WORK)/results/sky130hd/dpm/closure
 ECO_SPEF_DIR ?= $(ROOT)/build/signoff/dpm/parasitics
 
-.PHONY: eco-sources eco-synth eco-round eco eco-arb-check eco-signoff
+.PHONY: eco-sources eco-synth eco-round eco eco-signoff eco-checks arb-check
 
 eco-sources:
 	rm -rf $(ECO_WORK)/rtl $(ECO_WORK)/tb
@@ -45,7 +45,7 @@ eco-round: eco-synth
 eco: eco-round
 
 # Unit check of the arbiter's channel priority, and its fault test
-eco-arb-check: eco-sources
+arb-check: eco-sources
 	tests/eco/run_arb.sh $(ECO_WORK)/rtl
 	tests/eco/run_arb_fault.sh
 
@@ -54,3 +54,11 @@ eco-signoff: eco
 	signoff run signoff/dpm_eco.toml -j $(THREADS) --record > $(VERDICTS)/dpm_eco.log 2>&1 \
 	  && echo pass > $(VERDICTS)/dpm_eco || echo fail > $(VERDICTS)/dpm_eco
 	tail -3 $(VERDICTS)/dpm_eco.log
+
+# The project's own checks on the ECO revision, with their rows in
+# signoff/pending under eco-
+eco-checks:
+	OWN_PREFIX=eco- FLAT_TOP_VIEWS=$(ROOT)/build/signoff/dpm_eco FLAT_WORK=$(ROOT)/build/flat_eco \
+	TARGET_TOP_DIR=$(ECO_RESULT) TOP_REPORT=$(ROOT)/build/signoff/dpm_eco/report.json \
+	TARGETS_WORK=$(ROOT)/build/targets_eco GATE_TOP_NETLIST=$(ECO_RESULT)/6_final.v GATE_WORK=$(ROOT)/build/gate_sim_eco \
+	  flow/scripts/own_checks.sh $(OWN_CHECKS) arb-check

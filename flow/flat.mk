@@ -14,8 +14,8 @@ FLAT_WORK ?= $(FLAT_ROOT)/build/flat
 # extraction at each corner (maximum RC slow, minimum RC fast). The flow's
 # own 6_final.v leaves out the antenna diodes that 6_final.spef connects,
 # so their nets would go without parasitics.
-FLAT_TOP_VIEWS  = $(FLAT_ROOT)/build/signoff/dpm
-FLAT_CHAN_VIEWS = $(FLAT_ROOT)/build/signoff/dpm_chan
+FLAT_TOP_VIEWS  ?= $(FLAT_ROOT)/build/signoff/dpm
+FLAT_CHAN_VIEWS ?= $(FLAT_ROOT)/build/signoff/dpm_chan
 
 FLAT_TOP_NETLIST    ?= $(FLAT_TOP_VIEWS)/layout/final.v
 FLAT_CHAN_NETLIST   ?= $(FLAT_CHAN_VIEWS)/layout/final.v

@@ -1116,6 +1116,51 @@ level only:
   leave the flag set;
 * ECO A's threshold of 12 of 16 entries compares rx_level at the top.
 
+12.1 ECO revision
+-----------------
+
+The ECO revision is made on the signed-off top's routed database by
+eco_round.tcl, which runs eco/eco_a.tcl and then eco/eco_b.tcl. Their RTL
+changes are the patches eco/eco_a.patch and eco/eco_b.patch, which make applies
+to a copy of the sources in build/eco together with the bench patch
+eco/eco_bench.patch. That copy is synthesised as the base was, and equivalence
+compares the ECO database with its netlist. The frozen sources and scripts
+are not changed, so make still rebuilds the base. The behaviour is given in
+*Dual-Actuator Data Path Manager: Interface*, section 11.
+
+The netlist changes are listed in the following table. Registers take the
+names that synthesis of the changed RTL gives them, and each new flop is
+clocked from the leaf net of a reference register of the same clock and
+joins the scan chain right after it.
+
+======================================  ======  ======================================================
+Change                                  Cells   Placement and connections
+======================================  ======  ======================================================
+Priority counts, 3 bits per channel     24      Flops on the arbiter's gated clock leaf, after
+                                                first_lane[0] in its chain; next state from lane_gnt
+                                                at the partition pin
+Host lane hold, one per host lane       26      Beside that lane's arbiter logic; bank compare, a NAND
+                                                with each channel's urgent request and an AND with the
+                                                lane's request, which then feeds the arbiter
+Write data bits 17:16                   4       Flops beside bridge_wdata[3] on the APB clock, with an
+                                                input buffer each
+CHAN_STATUS decode and clear            5       From bridge_addr and the access strobe
+Overrun flags                           6       Flops on clk beside core_enable, set and clear logic
+Read data bits 17:16                    4       Flops beside bridge_rdata[13]; each replaces the tie
+                                                cell ahead of apb_prdata's bit, which is removed
+======================================  ======  ======================================================
+
+The host lane's path from its bank register through the arbiter to its own
+write pointer had 0.44 ns to spare in the base (run R014), and the hold adds
+three stages to it. The hold logic is therefore placed beside the lane's
+arbiter logic rather than between the lane and the arbiter, and it taps the
+lane's bank and request where they reach the arbiter, behind the repeaters
+of the base. The channel's urgent request is one AND-OR stage (a32o) from the
+level bits, because the partition's status pins reach the arbiter about as
+late as the host lanes' requests. Every new cell is then sized for the wire
+and loads on its output. Only new cells are placed, the base's cells are
+locked in legalisation, and only the nets whose pins changed are routed again.
+
 13 Protocol models
 ==================
 

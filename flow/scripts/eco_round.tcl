@@ -442,6 +442,13 @@ dict for {name net} $::eco_touched {
 puts "eco: [dict size $::eco_touched] nets to route"
 global_route -end_incremental
 
+# Diodes against the global routes, with the base flow's margin, before
+# detailed routing. Without them, R014's top came out of the first detailed
+# route with 30 nets over the antenna ratio, and three rounds of diodes
+# after it left 5.
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty OR_SEED]} {
   lappend route_args -or_seed $::env(OR_SEED)

@@ -15,6 +15,26 @@ load_design 6_0_routed.odb 6_0_routed.sdc
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
+# The clock trunk's nets: those with the trunk's double-width rule and
+# those driven by the trunk's own cells. Where the router rips up part of
+# one, its wire comes out in pieces (R014's ECO trial left two trunk nets
+# without parasitics), so each is routed again whole with the ECO's nets.
+set trunk_nets [dict create]
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    dict set trunk_nets [$net getName] $net
+  }
+}
+foreach inst [$block getInsts] {
+  if {[regexp {^clock_(pin|trunk_|root_|partition_|gate_feed_|feed_delay_|flops$)} [$inst getName]]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        dict set trunk_nets [[$iterm getNet] getName] [$iterm getNet]
+      }
+    }
+  }
+}
+
 # ------------------------------------------------------------------
 # Netlist helpers
 # ------------------------------------------------------------------
@@ -434,12 +454,12 @@ report_checks -path_delay min -through [get_pins -of_objects [get_cells {*/eco_*
 # Routing
 # ------------------------------------------------------------------
 
-dict for {name net} $::eco_touched {
+dict for {name net} [dict merge $::eco_touched $trunk_nets] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "eco: [dict size $::eco_touched] nets to route"
+puts "eco: [dict size $::eco_touched] nets to route, and [dict size $trunk_nets] trunk nets"
 global_route -end_incremental
 
 # Diodes against the global routes, with the base flow's margin, before
@@ -458,6 +478,17 @@ detailed_route {*}$route_args
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas
   detailed_route {*}$route_args
+}
+if {$round > 0} {
+  global_route -start_incremental
+  dict for {name net} $trunk_nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route {*}$route_args
+  puts "eco: [dict size $trunk_nets] trunk nets routed again after the antenna rounds"
 }
 check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
 if {![design_is_routed]} {

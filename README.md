@@ -62,7 +62,8 @@ signoff/pending lists each open item with its figure and cause.
 | model/ | Python reference model and the Murphi protocol models |
 | constraints/ | SDC of both levels; one file per level, the mode set by DPM_MODE |
 | flow/ | flow settings by level, floorplan, pin order, power grid, clock structure and hook scripts, and the own checks (flat.mk, targets.mk) |
-| signoff/ | sign-off configurations and the locked limits |
+| signoff/ | sign-off configurations (dpm_chan, dpm and the ECO revision dpm_eco) and the locked limits |
+| eco/ | ECO A and B: RTL and bench patches, and the scripts that make them on the routed top |
 | doc/ | specification, interface and design review |
 | runs/ | run records and the runs table |
 | tests/ | tests of the project's own scripts and their inputs |
@@ -85,7 +86,10 @@ needs rumur (`apt-get install rumur`), and the model tests need pytest, which
 | `make place` | partition to clock tree and views, top to global placement |
 | `make chan-finish`, `make top-finish` | a level through routing, fill and GDS |
 | `make top-closure` | the top's repair round on the routed database (flow/scripts/closure_eco.tcl) against sign-off's extraction, to the final views and GDS of the flow variant closure, which sign-off judges; `make closure-round` runs the round alone on a routed top in build/ |
-| `make signoff` | both levels from a clean checkout to GDS and the top's repair round, `signoff run --record` on each level (the partition's while the top is built), then the project's own checks (scan shift, four-state reset, flat timing and insertion, idle power, IR drop added, utilization, gated share flat) |
+| `make signoff` | both levels from a clean checkout to GDS and the top's repair round, `signoff run --record` on each level (the partition's while the top is built), then the project's own checks (scan shift, four-state reset, flat timing and insertion, idle power, IR drop added, utilization, gated share flat); then the ECO revision, its sign-off and the same checks on it |
+| `make eco` | the ECO revision: eco/*.patch applied to a copy of the sources in build/eco, that copy synthesised, and ECO A then ECO B (eco/eco_a.tcl, eco/eco_b.tcl, run by flow/scripts/eco_round.tcl) on the signed-off top's routed database, to the GDS of the flow variant eco |
+| `make eco-signoff`, `make eco-checks` | `signoff run signoff/dpm_eco.toml --record` on the ECO revision, and the own checks on it with their rows in signoff/pending under eco- |
+| `make arb-check` | the arbiter's unit testbench against the ECO revision's RTL (tests/eco), and its fault test |
 | `make channel-check` | tracks used in the channels between banks, from the top's global route |
 | `make clean` | removes the flow's build folders |
 

@@ -462,12 +462,6 @@ dict for {name net} [dict merge $::eco_touched $trunk_nets] {
 puts "eco: [dict size $::eco_touched] nets to route, and [dict size $trunk_nets] trunk nets"
 global_route -end_incremental
 
-# Diodes against the global routes, with the base flow's margin, before
-# detailed routing. Without them, R014's top came out of the first detailed
-# route with 30 nets over the antenna ratio, and three rounds of diodes
-# after it left 5.
-repair_antennas -iterations 5 -ratio_margin 30
-check_placement -verbose
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty OR_SEED]} {
@@ -475,6 +469,9 @@ if {[env_var_exists_and_non_empty OR_SEED]} {
 }
 detailed_route {*}$route_args
 
+# Diodes after detailed routing only. A repair with margin before it works
+# from the routed wires of the whole top, and on R014's top it put in 430
+# diodes and 30 jumpers and legalised every cell again.
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas
   detailed_route {*}$route_args

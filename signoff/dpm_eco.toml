@@ -7,10 +7,14 @@ include  = ["signoff/dpm.limits.toml", "signoff/dpm_top.toml"]
 design   = "build/eco/design.json"
 patience = 4
 
+# The flow variant eco; a copy elsewhere is judged with -D results=...
+[vars]
+results = "build/dpm/results/sky130hd/dpm/eco"
+
 [files]
-synth = "build/dpm/results/sky130hd/dpm/eco/1_2_yosys.v"
-odb   = "build/dpm/results/sky130hd/dpm/eco/6_final.odb"
-gds   = "build/dpm/results/sky130hd/dpm/eco/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb   = "$results/6_final.odb"
+gds   = "$results/6_final.gds"
 
 # ------------------------------------------------------------------
 # ECO bounds

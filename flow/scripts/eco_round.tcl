@@ -471,21 +471,13 @@ detailed_route {*}$route_args
 
 # Diodes after detailed routing only. A repair with margin before it works
 # from the routed wires of the whole top, and on R014's top it put in 430
-# diodes and 30 jumpers and legalised every cell again.
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+# diodes and 30 jumpers and legalised every cell again. The trunk is not
+# routed again after these rounds: its wires now come from this session's
+# first detailed route, as in the flow, and a last trunk route on R014's top
+# put 4 nets beside it back over the ratio.
+for {set round 0} {$round < 5 && [check_antennas]} {incr round} {
   repair_antennas
   detailed_route {*}$route_args
-}
-if {$round > 0} {
-  global_route -start_incremental
-  dict for {name net} $trunk_nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental
-  detailed_route {*}$route_args
-  puts "eco: [dict size $trunk_nets] trunk nets routed again after the antenna rounds"
 }
 check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
 if {![design_is_routed]} {

@@ -54,11 +54,13 @@ for {set chan 0} {$chan < 2} {incr chan} {
   set level [lmap bit {2 3 4} {channel_pin $chan "rx_level\[$bit\]"}]
   set count [lmap bit {0 1 2} {eco_new_net "u_arb/priority_count\[[expr {3 * $chan + $bit}]\]"}]
 
-  # Level of 12 or more, and fewer than 4 priority grants
-  set full [eco_out [eco_cell a21o_1 u_arb/eco_full_$chan [list A1 [lindex $level 1] A2 [lindex $level 0] B1 [lindex $level 2]]]]
-  set urgent($chan) [eco_out [eco_cell and2b_1 u_arb/eco_urgent_$chan [list A_N [lindex $count 2] B $full]]]
+  # Level of 12 or more, and fewer than 4 priority grants, in one AND-OR
+  # stage from the level bits
+  set below [eco_out [eco_cell inv_1 u_arb/eco_below_$chan [list A [lindex $count 2]]]]
+  set urgent($chan) [eco_out [eco_cell a32o_1 u_arb/eco_urgent_$chan \
+    [list A1 [lindex $level 1] A2 [lindex $level 0] A3 $below B1 [lindex $level 2] B2 $below]]]
   set levels($chan) $level
-  set counts($chan) $count
+  set belows($chan) $below
 
   # Count: cleared without a grant, plus 1 on a grant while urgent
   set grant [channel_pin $chan lane_gnt]
@@ -79,12 +81,12 @@ for {set chan 0} {$chan < 2} {incr chan} {
 
 # The hold of each host lane sits beside that lane's arbiter logic, which
 # spans the die's middle band, and has its own copy of each channel's
-# urgent request. The request takes the level bits in one AND-OR stage,
-# since the partition's status pins reach the arbiter as late as the lanes'
-# requests, and the host lane's bank passes three stages: bit compare, a
-# NAND over the bits and the request, and an AND with the lane's request.
-# The lane's path through the arbiter to its own write pointer had 0.44 ns
-# to spare in the base.
+# urgent state. The host lane's path through the arbiter to its own write
+# pointer had 0.44 ns to spare in the base, so the hold takes three stages
+# from the late signals: the bank bit compare, or the AND of the channel's
+# request with its urgent state; a NAND over the bits; and an AND with the
+# host lane's request. Its cells are of the strongest size kept for this
+# path (::eco_fast).
 for {set host 0} {$host < 2} {incr host} {
   set lane  [expr {$host + 2}]
   set valid [host_register $host lane_req_valid]
@@ -93,21 +95,21 @@ for {set host 0} {$host < 2} {incr host} {
   set clear {}
   for {set chan 0} {$chan < 2} {incr chan} {
     set level $levels($chan)
-    set enabled [eco_out [eco_cell and2b_1 u_arb/eco_enabled_${chan}_$host \
-      [list A_N [lindex $counts($chan) 2] B [at_arbiter [channel_pin $chan lane_req_valid]]]]]
-    set request [eco_out [eco_cell a32o_1 u_arb/eco_request_${chan}_$host \
-      [list A1 [lindex $level 1] A2 [lindex $level 0] A3 $enabled B1 [lindex $level 2] B2 $enabled]]]
+    set urgent_copy [eco_out [eco_cell a32o_1 u_arb/eco_urgent_${chan}_$host \
+      [list A1 [lindex $level 1] A2 [lindex $level 0] A3 $belows($chan) B1 [lindex $level 2] B2 $belows($chan)]]]
+    set request [eco_out [eco_fast [eco_cell and2_4 u_arb/eco_request_${chan}_$host \
+      [list A $urgent_copy B [at_arbiter [channel_pin $chan lane_req_valid]]]]]]
     set same {}
     foreach bit {0 1 2} {
       set channel_bank [at_arbiter [channel_pin $chan "lane_req_bank\[$bit\]"]]
       set host_bank    [at_arbiter [host_register $host "lane_req_bank\[$bit\]"]]
-      lappend same [eco_out [eco_cell xnor2_1 u_arb/eco_same${bit}_${chan}_$host [list A $channel_bank B $host_bank]]]
+      lappend same [eco_out [eco_fast [eco_cell xnor2_2 u_arb/eco_same${bit}_${chan}_$host [list A $channel_bank B $host_bank]]]]
     }
-    lappend clear [eco_out [eco_cell nand4_1 u_arb/eco_clear_${chan}_$host \
-      [list A [lindex $same 0] B [lindex $same 1] C [lindex $same 2] D $request]]]
+    lappend clear [eco_out [eco_fast [eco_cell nand4_4 u_arb/eco_clear_${chan}_$host \
+      [list A [lindex $same 0] B [lindex $same 1] C [lindex $same 2] D $request]]]]
   }
-  set held [eco_out [eco_cell and3_2 u_arb/eco_request_valid_$lane \
-    [list A [at_arbiter $valid] B [lindex $clear 0] C [lindex $clear 1]]]]
+  set held [eco_out [eco_fast [eco_cell and3_4 u_arb/eco_request_valid_$lane \
+    [list A [at_arbiter $valid] B [lindex $clear 0] C [lindex $clear 1]]]]]
   set ::eco_anchor {}
   foreach iterm $loads {
     eco_connect $iterm $held

@@ -136,6 +136,13 @@ proc eco_cell {master name pins} {
   return $inst
 }
 
+# Cells on a critical path keep the size that their script gives them
+set ::eco_fixed [dict create]
+proc eco_fast {inst} {
+  dict set ::eco_fixed [$inst getName] 1
+  return $inst
+}
+
 # Cells created while an anchor is set start there, not beside their nets
 set ::eco_anchor   {}
 set ::eco_anchored [dict create]
@@ -406,11 +413,12 @@ proc output_length {inst} {
 }
 foreach inst $::eco_cells {
   set name [[$inst getMaster] getName]
-  if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_([0-9]+)$} $name -> kind size]} {
+  if {[dict exists $::eco_fixed [$inst getName]] ||
+      ![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_([0-9]+)$} $name -> kind size]} {
     continue
   }
   lassign [output_length $inst] length loads
-  set want [expr {$length > 400 || $loads > 8 ? 4 : ($length > 100 || $loads > 3 ? 2 : 1)}]
+  set want [expr {$length > 200 || $loads > 8 ? 4 : ($length > 60 || $loads > 3 ? 2 : 1)}]
   foreach larger [dict get {1 {1 2} 2 {2 4 1} 4 {4 2 1}} $want] {
     set master [[ord::get_db] findMaster ${kind}_$larger]
     if {$master ne "NULL"} {

@@ -10,6 +10,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [file normalize [info script]]] .. dpm clock_procs.tcl]
+source [file join [file dirname [file normalize [info script]]] route_retry.tcl]
 load_design 6_0_routed.odb 6_0_routed.sdc
 
 set block [ord::get_db_block]
@@ -66,7 +67,7 @@ proc route_trunk {trunk_nets route_args} {
     }
   }
   global_route -end_incremental
-  detailed_route {*}$route_args
+  route_with_retry $route_args
   puts "closure_eco: [dict size $trunk_nets] trunk nets routed again"
 }
 
@@ -345,7 +346,7 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_closure_drc.rpt -verbos
 if {[env_var_exists_and_non_empty OR_SEED]} {
   lappend route_args -or_seed $::env(OR_SEED)
 }
-detailed_route {*}$route_args
+route_with_retry $route_args
 
 # Antenna misses left by the flow, and rerouted long nets, get diodes; a
 # net still over the ratio then gets a buffer beside each pin it is
@@ -417,7 +418,7 @@ proc antenna_buffers {report trunk_nets route_args} {
     }
   }
   global_route -end_incremental
-  detailed_route {*}$route_args
+  route_with_retry $route_args
   puts "closure_eco: [llength $added] buffers ahead of antenna pins"
 }
 
@@ -427,7 +428,7 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   set diode_rounds 0
   while {[check_antennas] && $diode_rounds < 2} {
     repair_antennas
-    detailed_route {*}$route_args
+    route_with_retry $route_args
     incr diode_rounds
   }
   if {[check_antennas -report_file $report]} {

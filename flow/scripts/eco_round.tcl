@@ -10,6 +10,7 @@
 # nets that changed are routed again.
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [file normalize [info script]]] route_retry.tcl]
 load_design 6_0_routed.odb 6_0_routed.sdc
 
 set block [ord::get_db_block]
@@ -218,7 +219,7 @@ proc fan_in {net depth} {
 # Parasitics and start
 # ------------------------------------------------------------------
 
-if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
+if {[info exists ::env(ECO_SPEF_DIR)] && [file isdirectory $::env(ECO_SPEF_DIR)]} {
   foreach {corner file} {slow ss_100C_1v60.spef fast ff_n40C_1v95.spef} {
     read_spef -corner $corner [file join $::env(ECO_SPEF_DIR) $file]
   }
@@ -475,7 +476,7 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty OR_SEED]} {
   lappend route_args -or_seed $::env(OR_SEED)
 }
-detailed_route {*}$route_args
+route_with_retry $route_args
 
 # Diodes after detailed routing only. A repair with margin before it works
 # from the routed wires of the whole top, and on R014's top it put in 430
@@ -485,7 +486,7 @@ detailed_route {*}$route_args
 # put 4 nets beside it back over the ratio.
 for {set round 0} {$round < 5 && [check_antennas]} {incr round} {
   repair_antennas
-  detailed_route {*}$route_args
+  route_with_retry $route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
 if {![design_is_routed]} {

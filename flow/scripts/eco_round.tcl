@@ -162,6 +162,12 @@ proc eco_anchor_at {iterms} {
 # flop of the same clock. It joins the scan chain after the reference.
 proc eco_flop {master name reference pins} {
   set flop [eco_cell $master $name $pins]
+
+  # Beside the reference, so that the clock leaf gains no long wire (R014's
+  # ECO trial put read data flops 12 leaf pins over the clock slew limit)
+  $flop setLocation {*}[$reference getLocation]
+  $flop setPlacementStatus PLACED
+  dict set ::eco_anchored [$flop getName] 1
   foreach pin {CLK RESET_B SET_B SCE} {
     set iterm [$flop findITerm $pin]
     if {$iterm ne "NULL"} {

@@ -34,7 +34,7 @@ all: place
 # ------------------------------------------------------------------
 
 # The CI test command
-test: bench model-test early floorplan-check gated-check
+test: bench eco-bench arb-check model-test early floorplan-check gated-check
 
 # Before routing, the top's checks read the flow's own results
 TOP_BASE = -D results=build/dpm/results/sky130hd/dpm/base

@@ -16,7 +16,7 @@ ECO_RTL      = $(filter-out $(ECO_WORK)/rtl/dpm_chan%, $(sort $(wildcard $(ECO_W
 ECO_BASE_DIR = $(TOP_WORK)/results/sky130hd/dpm/closure
 ECO_SPEF_DIR ?= $(ROOT)/build/signoff/dpm/parasitics
 
-.PHONY: eco-sources eco-synth eco-round eco eco-signoff eco-checks arb-check
+.PHONY: eco-sources eco-synth eco-round eco eco-signoff eco-checks eco-bench arb-check
 
 eco-sources:
 	rm -rf $(ECO_WORK)/rtl $(ECO_WORK)/tb
@@ -43,6 +43,10 @@ eco-round: eco-synth
 	$(TOP_FLOW) FLOW_VARIANT=eco do-6_report do-gds
 
 eco: eco-round
+
+# The bench on the ECO revision's RTL, in CI
+eco-bench: eco-sources
+	signoff run signoff/dpm_eco.toml --only lock,design,bench --out $(ROOT)/build/signoff/dpm_eco_bench
 
 # Unit check of the arbiter's channel priority, and its fault test
 arb-check: eco-sources

@@ -80,7 +80,7 @@ needs rumur (`apt-get install rumur`), and the model tests need pytest, which
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test: bench and mutants through signoff, the model tests, both levels placed, `signoff run --early` on each level, the floorplan, scan, supply and clock-gate checks with their fault tests |
+| `make test` | the CI test: bench and mutants through signoff, the bench on the ECO revision's RTL and the arbiter's unit check, the model tests, both levels placed, `signoff run --early` on each level, the floorplan, scan, supply and clock-gate checks with their fault tests |
 | `make bench` | `signoff run signoff/dpm.toml --only lock,design,bench,coverage,mutants` |
 | `make model` | the Murphi models (about five minutes) |
 | `make place` | partition to clock tree and views, top to global placement |

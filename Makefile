@@ -156,7 +156,9 @@ CLOSURE_TIMING = $(ROOT)/build/signoff/dpm_before_closure
 top-closure: top-finish
 	$(MAKE) --no-print-directory closure-round
 
-# The round alone, on the routed top that build/ holds. A level's targets
+# The round alone, on the routed top that build/ holds. It runs again,
+# up to four times, while each run finds a new pin without access
+# (route_retry.tcl). A level's targets
 # above rewrite the partition's views, and the flow then synthesises the
 # top again, so a later round on a routed top starts here.
 closure-round:
@@ -166,8 +168,13 @@ closure-round:
 	cp $(TOP_RESULT)/6_final.odb $(CLOSURE_RESULT)/6_0_routed.odb
 	cp $(TOP_RESULT)/6_final.sdc $(CLOSURE_RESULT)/6_0_routed.sdc
 	cp $(TOP_RESULT)/1_2_yosys.v $(TOP_RESULT)/1_2_yosys.sdc $(CLOSURE_RESULT)/
-	$(TOP_FLOW) FLOW_VARIANT=closure ECO_SPEF_DIR=$(CLOSURE_TIMING)/parasitics \
-	  RUN_SCRIPT=$(ROOT)/flow/scripts/closure_eco.tcl RUN_LOG_NAME_STEM=6_0_closure run
+	rm -f $(CLOSURE_RESULT)/no_access_pins.txt
+	for attempt in 1 2 3 4; do \
+	  if $(TOP_FLOW) FLOW_VARIANT=closure ECO_SPEF_DIR=$(CLOSURE_TIMING)/parasitics \
+	       RUN_SCRIPT=$(ROOT)/flow/scripts/closure_eco.tcl RUN_LOG_NAME_STEM=6_0_closure run; then break; fi; \
+	  pins=$$(cat $(CLOSURE_RESULT)/no_access_pins.txt 2>/dev/null | wc -l); \
+	  if [ $$pins -lt $$attempt ] || [ $$attempt = 4 ]; then exit 1; fi; \
+	done
 	cp $(CLOSURE_RESULT)/6_1_fill.sdc $(CLOSURE_RESULT)/6_final.sdc
 	$(TOP_FLOW) FLOW_VARIANT=closure do-6_report do-gds
 

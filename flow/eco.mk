@@ -36,9 +36,14 @@ eco-synth: eco-sources
 eco-round: eco-synth
 	cp $(ECO_BASE_DIR)/6_final.odb $(ECO_RESULT)/6_0_routed.odb
 	cp $(ECO_BASE_DIR)/6_final.sdc $(ECO_RESULT)/6_0_routed.sdc
-	$(TOP_FLOW) FLOW_VARIANT=eco RUN_SCRIPT=$(ROOT)/flow/scripts/eco_round.tcl \
-	  ECO_SCRIPTS="$(ROOT)/eco/eco_a.tcl $(ROOT)/eco/eco_b.tcl" ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
-	  RUN_LOG_NAME_STEM=6_0_eco run
+	rm -f $(ECO_RESULT)/no_access_pins.txt
+	for attempt in 1 2 3 4; do \
+	  if $(TOP_FLOW) FLOW_VARIANT=eco RUN_SCRIPT=$(ROOT)/flow/scripts/eco_round.tcl \
+	       ECO_SCRIPTS="$(ROOT)/eco/eco_a.tcl $(ROOT)/eco/eco_b.tcl" ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
+	       RUN_LOG_NAME_STEM=6_0_eco run; then break; fi; \
+	  pins=$$(cat $(ECO_RESULT)/no_access_pins.txt 2>/dev/null | wc -l); \
+	  if [ $$pins -lt $$attempt ] || [ $$attempt = 4 ]; then exit 1; fi; \
+	done
 	cp $(ECO_RESULT)/6_1_fill.sdc $(ECO_RESULT)/6_final.sdc
 	$(TOP_FLOW) FLOW_VARIANT=eco do-6_report do-gds
 

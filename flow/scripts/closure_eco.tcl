@@ -67,7 +67,7 @@ proc route_trunk {trunk_nets route_args} {
     }
   }
   global_route -end_incremental
-  route_with_retry $route_args
+  route_or_stop $route_args
   puts "closure_eco: [dict size $trunk_nets] trunk nets routed again"
 }
 
@@ -329,6 +329,7 @@ dict for {name net} $trunk_nets {
   $net setDoNotTouch 0
   dict set touched $name $net
 }
+set touched [dict merge $touched [no_access_nets]]
 dict for {name inst} $trunk_cells {
   $inst setDoNotTouch 0
 }
@@ -346,7 +347,7 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_closure_drc.rpt -verbos
 if {[env_var_exists_and_non_empty OR_SEED]} {
   lappend route_args -or_seed $::env(OR_SEED)
 }
-route_with_retry $route_args
+route_or_stop $route_args
 
 # Antenna misses left by the flow, and rerouted long nets, get diodes; a
 # net still over the ratio then gets a buffer beside each pin it is
@@ -418,7 +419,7 @@ proc antenna_buffers {report trunk_nets route_args} {
     }
   }
   global_route -end_incremental
-  route_with_retry $route_args
+  route_or_stop $route_args
   puts "closure_eco: [llength $added] buffers ahead of antenna pins"
 }
 
@@ -428,7 +429,7 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   set diode_rounds 0
   while {[check_antennas] && $diode_rounds < 2} {
     repair_antennas
-    route_with_retry $route_args
+    route_or_stop $route_args
     incr diode_rounds
   }
   if {[check_antennas -report_file $report]} {

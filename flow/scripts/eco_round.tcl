@@ -469,7 +469,7 @@ report_checks -path_delay min -through [get_pins -of_objects [get_cells {*/eco_*
 # Routing
 # ------------------------------------------------------------------
 
-dict for {name net} [dict merge $::eco_touched $trunk_nets] {
+dict for {name net} [dict merge $::eco_touched $trunk_nets [no_access_nets]] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
@@ -482,7 +482,7 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty OR_SEED]} {
   lappend route_args -or_seed $::env(OR_SEED)
 }
-route_with_retry $route_args
+route_or_stop $route_args
 
 # Diodes after detailed routing only. A repair with margin before it works
 # from the routed wires of the whole top, and on R014's top it put in 430
@@ -492,7 +492,7 @@ route_with_retry $route_args
 # put 4 nets beside it back over the ratio.
 for {set round 0} {$round < 5 && [check_antennas]} {incr round} {
   repair_antennas
-  route_with_retry $route_args
+  route_or_stop $route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
 if {![design_is_routed]} {

@@ -1,45 +1,56 @@
 # ------------------------------------------------------------------
 # route_retry.tcl
-# Detailed routing of a round, past pins without access
+# Pins without access in a round's detailed route
 # ------------------------------------------------------------------
 
 # On a routed database the router can stop with DRT-1231 on a pin of a net
 # that the round did not touch, whose access points the old wires around
-# it now block (R015's repair round, a host lane flop's RESET_B). The pin's
-# net then loses its wires and the route starts again. The message is read
-# back from the run's own log, since the error carries no pin name.
-proc route_with_retry {route_args} {
-  set block [ord::get_db_block]
-  set log   [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
-  set freed {}
-  for {set attempt 0} {$attempt < 6} {incr attempt} {
-    if {![catch {detailed_route {*}$route_args} message]} {
-      return
-    }
-    if {[string first DRT-1231 $message] < 0} {
-      error $message
-    }
+# it block (R015's repair round, a host lane flop's RESET_B). Routing again
+# in the same session then routed the whole top from the start. Instead the
+# pin is written to no_access_pins.txt beside the results and the round
+# stops; make runs it again, and the next run routes that pin's net again
+# with the round's own nets.
+set ::no_access_file [file join $::env(RESULTS_DIR) no_access_pins.txt]
+
+proc route_or_stop {route_args} {
+  if {![catch {detailed_route {*}$route_args} message]} {
+    return
+  }
+  if {[string first DRT-1231 $message] >= 0} {
+    set log [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
     set stream [open $log]
-    set text [read $stream]
+    set found [regexp -all -inline {\[ERROR DRT-1231\] Pin (\S+) does not have access point} [read $stream]]
     close $stream
-    set found [regexp -all -inline {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $text]
-    if {[llength $found] == 0} {
-      error "route: DRT-1231 without a pin in $log"
+    if {[llength $found] > 0} {
+      set stream [open $::no_access_file a]
+      puts $stream [lindex $found end]
+      close $stream
+      puts "route: [lindex $found end] has no access point; written to $::no_access_file"
     }
-    set pin   [lindex $found end]
+  }
+  error $message
+}
+
+# Nets of the pins that earlier runs of the round found without access
+proc no_access_nets {} {
+  set nets [dict create]
+  if {![file exists $::no_access_file]} {
+    return $nets
+  }
+  set block  [ord::get_db_block]
+  set stream [open $::no_access_file]
+  foreach pin [split [string trim [read $stream]] "\n"] {
     set slash [string last / $pin]
     set inst  [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$slash + 1}] end]]}]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [lsearch -exact $freed $pin] >= 0} {
-      error "route: no way past the pin $pin without access"
+    if {$inst eq "NULL" || [$inst findITerm [string range $pin [expr {$slash + 1}] end]] eq "NULL"} {
+      error "route: pin $pin of $::no_access_file not found"
     }
-    lappend freed $pin
-    global_route -start_incremental
-    if {[[$iterm getNet] getWire] ne "NULL"} {
-      odb::dbWire_destroy [[$iterm getNet] getWire]
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    if {$net ne "NULL"} {
+      dict set nets [$net getName] $net
     }
-    global_route -end_incremental
-    puts "route: $pin had no access point; net [[$iterm getNet] getName] routed again"
   }
-  error "route: pins without access remain after $attempt attempts"
+  close $stream
+  puts "route: [dict size $nets] nets of pins without access routed again"
+  return $nets
 }

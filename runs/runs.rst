@@ -42,6 +42,10 @@ R014  dpm_chan                    GDS, SIGNOFF PASS     +0.18     0          +0.
 R014  dpm                         global route          +0.04     0          +0.15      0         --     --
 R014  dpm                         GDS, full sign-off    -0.18     -0.34      +0.12      0         0      314,060
 R014  dpm (repair round)          GDS, full sign-off    +0.11     0          +0.15      0         0      314,328
+R015  dpm_chan                    GDS, SIGNOFF PASS     +0.22     0          +0.17      0         0      97,510
+R015  dpm                         GDS, slack check      -0.14     -0.26      +0.12      0         --     --
+R015  dpm (repair round)          GDS, SIGNOFF PASS     +0.10     0          +0.14      0         0      312,905
+R016  dpm_eco (on R014's top)     GDS, full sign-off    -0.81     -1.66      +0.14      --        0      --
 ====  ==========================  ====================  ========  =========  =========  ========  =====  ===========
 
 A dash means the stage that gives the figure was not reached. R004's partition
@@ -63,7 +67,11 @@ levels with the level targets of the Makefile; its global-route area leaves
 out the tap cells, as sign-off's cell area does, and its repair-round row is
 sign-off's slack check of a result with two open trunk nets. R014 is the
 second run of ``make signoff`` as one command, without the repair round,
-which ran after it on the same build; its rows have sign-off's figures. R006 and R007 were stopped after the third routing pass, too early (R006 says
+which ran after it on the same build; its rows have sign-off's figures. R015
+is the third; it stopped at the repair round, which then ran by hand on the
+same build. Its flow row is sign-off's slack check of the flow's top, and its
+other rows have sign-off's figures. R016 is the ECO revision on R014's
+signed-off top, with sign-off's figures. R006 and R007 were stopped after the third routing pass, too early (R006 says
 why). R003's partition
 figures after its tree are the flow's report from before its post-tree repair
 (the repair did not exist yet); R003 explains them.

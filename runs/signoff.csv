@@ -12,19 +12,19 @@ dpm,bench_load_start_ns,15914.1
 dpm,bench_selftest_boundary_offset,5
 dpm,bench_selftest_cycles,7174
 dpm,bench_track_depth,16
-dpm,cell_area_um2,314328
+dpm,cell_area_um2,312905
 dpm,core_area_um2,6.12551e+06
 dpm,die_area_um2,6.23657e+06
 dpm,excepted_endpoints,192
 dpm,exceptions,10
-dpm,hold_slack_ns,0.151443
+dpm,hold_slack_ns,0.137258
 dpm,max_delays_ns,30
 dpm,period_ns,13.333
-dpm,power_mw,98.2122
-dpm,setup_slack_ns,0.113389
+dpm,power_mw,97.7357
+dpm,setup_slack_ns,0.095642
 dpm,synth_cells,22861
 dpm,timed_endpoints,27354
-dpm,wire_length_um,2.84042e+06
+dpm,wire_length_um,2.80937e+06
 dpm_chan,bench_apb_access_ns,275
 dpm_chan,bench_ch0_inbound_peak,1
 dpm_chan,bench_ch1_inbound_peak,1
@@ -38,15 +38,15 @@ dpm_chan,bench_load_start_ns,15914.1
 dpm_chan,bench_selftest_boundary_offset,5
 dpm_chan,bench_selftest_cycles,7174
 dpm_chan,bench_track_depth,16
-dpm_chan,cell_area_um2,97538.5
+dpm_chan,cell_area_um2,97509.8
 dpm_chan,core_area_um2,161924
 dpm_chan,die_area_um2,169475
 dpm_chan,excepted_endpoints,0
 dpm_chan,exceptions,2
-dpm_chan,hold_slack_ns,0.163858
+dpm_chan,hold_slack_ns,0.16867
 dpm_chan,period_ns,13.333
-dpm_chan,power_mw,6.33258
-dpm_chan,setup_slack_ns,0.176768
+dpm_chan,power_mw,6.32316
+dpm_chan,setup_slack_ns,0.22141
 dpm_chan,synth_cells,8518
 dpm_chan,timed_endpoints,10104
-dpm_chan,wire_length_um,318109
+dpm_chan,wire_length_um,317914

@@ -9,48 +9,65 @@ buffer, checks and generates a CRC-32 per sector, and returns completions in
 submission order. The channel port is hardened once as the partition `dpm_chan` and
 placed twice; everything else is the top level `dpm`.
 
-![Top level routed after its repair round, run R014](runs/images/r014_top_final.png)
+![Top level routed after its repair round, run R015](runs/images/r015_top_final.png)
 
 ## Status
 
-In run R014, `make signoff` rebuilt both levels from a clean clone of commit
-84229e0 as one command, and the top's repair round was then run on its routed
-top with `make closure-round` and signed off (runs/r014_one_command.rst). The
-partition `dpm_chan` gives SIGNOFF PASS. The top `dpm`, after the repair
-round, gives SIGNOFF PASS with 30 checks passing. The own checks pass on the round's result, except flat timing, which misses by -0.027 ns into u_chan1's ring clock gate (open in signoff/pending). Since then `make signoff`
-contains the round (commit 5a0c65f), and in that form it has not yet run as
-one command. The RTL is frozen at commit bc34d70 (tag rtl-freeze); from the
-freeze on, an RTL change needs a reason from a report, a review or a failing
-test, written in its commit and in runs/. The figures below come from R014,
-with the flow at commit 84229e0 and the repair round at commit 758c601.
+The base revision is signed off. In run R015, `make signoff` rebuilt both
+levels from a clean clone of commit 307aff3. The partition `dpm_chan` gives
+SIGNOFF PASS. The top's repair round stopped in detailed routing on a pin
+without an access point (DRT-1231), and make stopped there. Since commit
+b22ccac the round writes such a pin down and make runs it again with that
+pin's net routed again; run that way with `make closure-round` on R015's
+routed top, it routed clean, and its result gives SIGNOFF PASS with 30 checks
+passing. Every own check passes on it, flat timing included. The RTL is
+frozen at commit bc34d70 (tag rtl-freeze); from the freeze on, an RTL change
+needs a reason from a report, a review or a failing test, written in its
+commit and in runs/. The figures below come from R015, with the flow at
+commit 307aff3 and the repair round at commit b22ccac.
+
+The ECO revision (ECO A, then ECO B, on the routed base) is built by
+`make eco` and is not signed off. In run R016, on R014's signed-off top, it
+added 69 cells and moved none, and equivalence with the changed RTL, the
+bench, the frozen-design check, antennas, DRC and LVS pass. Setup misses by
+-0.807 ns at ss_100C_1v60 on the host lane's path through ECO A's hold into
+the arbiter, and two pins of ECO B's address decode are over the slew limit.
+Both stand in signoff/pending.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Sustained host rate, dual read | at least 0.95 beat per cycle | 0.9989 | bench run test=workload |
 | Mid-sector formatter stalls | none | 0 | bench run test=workload |
-| Size | about 36,000 cells (estimate) | 39,897 at TRACK_DEPTH 16 (synthesis: top 22,861 and 2 x 8,518) | sign-off size check, R014 |
-| Starting utilization | 44% | 44.04% | utilization.py, R014 floorplan |
-| Core aspect | about 1.5:1 | 1.54 (3072.3 x 1993.8 um) | sign-off figures, R014 |
-| Flops behind clock gates | at least 90% | 99.7% flat (7,533 of 7,552); 100% in the partition | gated_share.py, R014 final databases |
-| Setup at ss_100C_1v60, 13.333 ns, OCV | met | partition +0.177 ns; top +0.113 ns after the repair round (-0.179 ns before it); flat -0.027 ns (seq1_stat_valid into u_chan1's ring clock gate, a path that the partition's timing view leaves out) | sign-off and flat_timing.tcl, R014 |
-| Hold at ss and ff | met | partition +0.164 ns; top +0.151 ns; flat +0.151 ns at ff_n40C_1v95 | sign-off and flat_timing.tcl, R014 |
-| Clock insertion delay, flat | at most 3.5 ns | 3.137 ns (apb_pclk 2.076 ns; SRAM clock pins within 0.129 ns of their bank registers) | flat_clock.tcl, R014 |
-| Routing congestion | no overflow, channels at most 60% | 0 overflow at 15.04% of the tracks | global route, R014 |
-| Idle power over full-load power | at most 15% | 1.91% (0.85 mW idle, 44.5 mW at full load, standard cells at tt_025C_1v80) | idle_power.py, R014 |
-| Static IR drop per rail, both levels added | 2.5% (1.75% top, 0.75% partition) | VDD 0.047%, VSS 0.049% (top 0.037% and 0.040%, partition 0.010% and 0.009%), with every met5 strap of the top taken as a supply pin | ir_total.py, R014 |
-| DRC, LVS, antennas | clean | partition clean; top DRC clean (0 markers; density not checked), LVS clean with the partition judged by its own run, 0 antenna nets | R014 sign-off |
-| Scan shift, every chain | all chains shift | 16 of 16 flat, 2 of 2 in the partition, 16 of 16 at the top | scan-sim, R014 |
-| Control outputs after reset (four-state) | none unknown | 20 of 20 known | reset-sim, R014 |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | R014 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, after the repair round (the flow's own top: SIGNOFF FAIL, setup -0.179 ns and a stale antenna pending row) | R014 |
+| Size | about 36,000 cells (estimate) | 38,089 cells at all levels (synthesis: top 22,861 and 2 x 8,518) | sign-off size check, R015 |
+| Starting utilization | 44% | 44.04% | utilization.py, R015 floorplan |
+| Core aspect | about 1.5:1 | 1.54 (3072.3 x 1993.8 um) | sign-off figures, R015 |
+| Flops behind clock gates | at least 90% | 99.7% flat (7,533 of 7,552); 100% in the partition | gated_share.py, R015 final databases |
+| Setup at ss_100C_1v60, 13.333 ns, OCV | met | partition +0.221 ns; top +0.096 ns after the repair round (-0.142 ns before it); flat +0.070 ns | sign-off and flat_timing.tcl, R015 |
+| Hold at ss and ff | met | partition +0.169 ns; top +0.137 ns; flat +0.142 ns at ff_n40C_1v95 | sign-off and flat_timing.tcl, R015 |
+| Clock insertion delay, flat | at most 3.5 ns | 2.995 ns (apb_pclk 2.214 ns; SRAM clock pins within 0.080 ns of their bank registers) | flat_clock.tcl, R015 |
+| Routing congestion | no overflow, channels at most 60% | 0 overflow at 14.84% of the tracks | global route, R015 |
+| Idle power over full-load power | at most 15% | 1.99% (0.874 mW idle, 43.97 mW at full load, standard cells at tt_025C_1v80) | idle_power.py, R015 |
+| Static IR drop per rail, both levels added | 2.5% (1.75% top, 0.75% partition) | VDD 0.046%, VSS 0.051% (top 0.037% and 0.040%, partition 0.008% and 0.012%), with every met5 strap of the top taken as a supply pin | ir_total.py, R015 |
+| DRC, LVS, antennas | clean | partition clean; top DRC clean (0 markers; density not checked), LVS clean with the partition judged by its own run, 0 antenna nets | R015 sign-off |
+| Scan shift, every chain | all chains shift | 16 of 16 flat, 2 of 2 in the partition, 16 of 16 at the top | scan-sim, R015 |
+| Control outputs after reset (four-state) | none unknown | 20 of 20 known | reset-sim, R015 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | R015 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, after the repair round | R015 |
+| ECO revision: cells added, cells moved | at most 150, at most 1% | 69 added, 2 tie cells removed, 0 moved | eco_round.tcl and sign-off frozen check, R016 |
+| ECO revision sign-off | SIGNOFF PASS | not signed off: setup -0.807 ns, slew 1.745 ns on two pins | R016 |
 
-Open work: `make signoff` as one command with the repair round inside it,
-from a clean checkout. The ECOs A and B have not started. Five mutants survive
-the bench (top: the tracker entry count's load enable stuck at 1, twice;
-partition: the ring's clock gate enable stuck open, and the inbound
-stage_valid and stall flops without reset). Worked through by hand, none of
-them changes what the ports or registers show, but no tool has proved them
-equivalent, so they stand as known survivors.
+Open work: the ECO revision's timing. ECO A's hold puts three stages into the
+host lane's path from its bank register through the arbiter to its own
+write pointer, which had 0.44 ns to spare in the base, and the extra loads on
+the lane's bank repeater slow it by 0.4 ns more. The next step is to size the
+base cells on that path (the arbiter's one-drive NAND and NOR stages and the
+host lane's nand2_1 after its grant) or to take the channel levels from a
+register. The ECO revision on R015's base, and the own checks on the ECO
+revision, have not run. Five mutants survive the bench (top: the tracker
+entry count's load enable stuck at 1, twice; partition: the ring's clock gate
+enable stuck open, and the inbound stage_valid and stall flops without reset).
+Worked through by hand, none of them changes what the ports or registers show,
+but no tool has proved them equivalent, so they stand as known survivors.
 signoff/pending lists each open item with its figure and cause.
 
 ## Layout of the repository

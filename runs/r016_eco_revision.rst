@@ -8,6 +8,9 @@ R014's partition, routed top and sign-off results as its base. The scripts are
 those of commit d89d9df; the trials before it are listed below. The
 ECO revision on R015's base was built too, but not signed off in this run.
 
+.. image:: images/r016_eco_final.png
+   :width: 400
+
 Netlist and placement
 ---------------------
 

@@ -6,7 +6,9 @@ CHAN_STATUS) were made on R014's signed-off top with ``make eco`` and judged
 with ``signoff run signoff/dpm_eco.toml -j 4 --record``, in a clone that took
 R014's partition, routed top and sign-off results as its base. The scripts are
 those of commit d89d9df; the trials before it are listed below. The
-ECO revision on R015's base was built too, but not signed off in this run.
+ECO revision on R015's base was built too with ``make eco`` (69 cells added,
+2 removed, 0 of 77,550 moved), but its five diode rounds left two nets over
+the antenna ratio (one of them ECO A's count logic), and it was not signed off.
 
 .. image:: images/r016_eco_final.png
    :width: 400
@@ -32,10 +34,14 @@ of diodes brought them to 0.
 Sign-off
 --------
 
-Equivalence with the synthesised ECO RTL, the bench on the ECO RTL (with the
-bench patch), gate-level simulation, coverage, crossings, the frozen-design
-check (ports, pins, pin order and outline), placement, routing, parasitics,
-antennas, power, IR drop and LVS pass. Two checks fail::
+SIGNOFF FAIL with 29 checks passing. Equivalence with the synthesised ECO
+RTL, the bench on the ECO RTL (with the bench patch), gate-level simulation,
+coverage (99.5% of lines, 99.1% of branches), mutants, crossings, the
+frozen-design check (ports, pins, pin order and outline), placement, routing,
+parasitics, antennas, power, IR drop, DRC (0 markers) and LVS pass, and so do
+the goals on cells added and moved (69 added, 2 removed, 0 resized, 0 moved,
+503 nets routed again). Hold is +0.150 ns, cell area 315,739 um2 and power
+98.3 mW. Two checks fail::
 
     fail setup/func/ss_100C_1v60: -0.80682 ns (at least 0),
          u_host/g_lane[1].u_lane/lane_req_bank[2]$_DFFE_PP_/Q to u_host/g_lane[1].u_lane/write_head[1]$_DFFE_PN0P_/D;

@@ -50,3 +50,30 @@ dpm_chan,setup_slack_ns,0.22141
 dpm_chan,synth_cells,8518
 dpm_chan,timed_endpoints,10104
 dpm_chan,wire_length_um,317914
+dpm_eco,bench_apb_access_ns,275
+dpm_eco,bench_ch0_inbound_peak,1
+dpm_eco,bench_ch1_inbound_peak,1
+dpm_eco,bench_cycles,11005
+dpm_eco,bench_formatter_stall_cycles,0
+dpm_eco,bench_host_rate,0.9989
+dpm_eco,bench_idle_end_ns,146747
+dpm_eco,bench_idle_start_ns,126746
+dpm_eco,bench_load_end_ns,125253
+dpm_eco,bench_load_start_ns,15914.1
+dpm_eco,bench_selftest_boundary_offset,4
+dpm_eco,bench_selftest_cycles,7174
+dpm_eco,bench_track_depth,16
+dpm_eco,cell_area_um2,315739
+dpm_eco,core_area_um2,6.12551e+06
+dpm_eco,die_area_um2,6.23657e+06
+dpm_eco,excepted_endpoints,216
+dpm_eco,exceptions,10
+dpm_eco,hold_slack_ns,0.150032
+dpm_eco,max_delays_ns,30
+dpm_eco,moved_share,0
+dpm_eco,period_ns,13.333
+dpm_eco,power_mw,98.2917
+dpm_eco,setup_slack_ns,-0.806823
+dpm_eco,synth_cells,22950
+dpm_eco,timed_endpoints,27426
+dpm_eco,wire_length_um,2.86122e+06

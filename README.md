@@ -13,7 +13,10 @@ placed twice; everything else is the top level `dpm`.
 
 ## Status
 
-The base revision is signed off. In run R015, `make signoff` rebuilt both
+The design is not signed off yet. Both levels of the base revision give
+SIGNOFF PASS and every own check passes on them, but make signoff did not
+run to its end as one command, and the ECO revision misses setup. In run
+R015, `make signoff` rebuilt both
 levels from a clean clone of commit 307aff3. The partition `dpm_chan` gives
 SIGNOFF PASS. The top's repair round stopped in detailed routing on a pin
 without an access point (DRT-1231), and make stopped there. Since commit

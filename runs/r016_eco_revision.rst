@@ -56,6 +56,32 @@ spare. Besides the three stages, the hold's twelve compare inputs load the
 lane's bank repeater (u_arb/place8370, buf_4), whose delay rose from 0.53 to
 0.93 ns. ECO B's address decode puts one nor4 on a 0.5 mm net.
 
+Own checks
+----------
+
+``make eco-checks`` ran the own checks on the ECO revision, as the following
+table gives.
+
+=================  =====================================================================  ======
+Check              Result                                                                 Status
+=================  =====================================================================  ======
+scan-sim           16 of 16 chains flat and at the top, 2 of 2 in the partition, with     PASS
+                   the 12 new flops in their chains
+reset-sim          20 control output bits known after reset                               PASS
+flat-timing        func setup at ss_100C_1v60 -0.916 ns (TNS -35.9 ns), host lane 1's     FAIL
+                   bank register through the hold and the arbiter's grant into u_chan1;
+                   hold and every other mode and corner meet
+flat-clock         clk 3.138 ns, apb_pclk 2.078 ns                                        PASS
+idle-power         1.98%                                                                  PASS
+ir-total           VDD 0.047%, VSS 0.049%                                                 PASS
+utilization        44.04%                                                                 PASS
+gated-flat         99.72%                                                                 PASS
+arb-check          200,000 cycles against the reference model, 3 of 3 faults caught       PASS
+=================  =====================================================================  ======
+
+Flat timing shows the same cause as sign-off's slack check, where the grant
+enters the partition too late for its inbound word count as well.
+
 Trials
 ------
 
@@ -86,5 +112,4 @@ ECO A stays open with -0.807 ns. The next forms to try are sizing the base
 cells after the hold (u_arb's nand3_1, nor2_1 and nand2_1 stages, and the host
 lane's nand2_1 after its grant, 2.3 ns of the path), and a buffer ahead of the
 hold's compare inputs so that the lane's bank repeater keeps its base load.
-ECO B's decode needs a buffer on its 0.5 mm net. The own checks on the ECO
-revision (eco-checks) were not run.
+ECO B's decode needs a buffer on its 0.5 mm net.

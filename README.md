@@ -67,7 +67,8 @@ base cells on that path (the arbiter's one-drive NAND and NOR stages and the
 host lane's nand2_1 after its grant) or to take the channel levels from a
 register. On R015's base, `make eco` added the same 69 cells and moved none,
 but its diode rounds left two nets over the antenna ratio, and that revision
-was not signed off. The own checks on the ECO revision have not run. Five mutants survive the bench (top: the tracker
+was not signed off. The own checks on R016's ECO revision pass but for flat
+timing (-0.916 ns, the same path into u_chan1). Five mutants survive the bench (top: the tracker
 entry count's load enable stuck at 1, twice; partition: the ring's clock gate
 enable stuck open, and the inbound stage_valid and stall flops without reset).
 Worked through by hand, none of them changes what the ports or registers show,

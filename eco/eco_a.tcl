@@ -50,6 +50,10 @@ proc at_arbiter {net} {
 # Urgent channels
 # ------------------------------------------------------------------
 
+# The count logic starts beside the count flops, which sit at their
+# reference flop. Placed between its pins instead, it drove the flops over
+# 1.6 mm of wire, and one such net broke the antenna rule in R015's trial.
+eco_anchor_at [list [$reference findITerm Q]]
 for {set chan 0} {$chan < 2} {incr chan} {
   set level [lmap bit {2 3 4} {channel_pin $chan "rx_level\[$bit\]"}]
   set count [lmap bit {0 1 2} {eco_new_net "u_arb/priority_count\[[expr {3 * $chan + $bit}]\]"}]
@@ -74,6 +78,7 @@ for {set chan 0} {$chan < 2} {incr chan} {
     eco_connect [$flop findITerm Q] [lindex $count $bit]
   }
 }
+set ::eco_anchor {}
 
 # ------------------------------------------------------------------
 # Host lanes held off

@@ -31,17 +31,20 @@ foreach bit {16 17} {
 # CHAN_STATUS decode
 # ------------------------------------------------------------------
 
+# The decode's address bits lie up to 0.5 mm apart, so each of its cells
+# has a buffered output stage (OR, AND with an inverted input). In R016 a
+# nor4 on one of these nets broke the slew limit.
 set address [lmap bit {0 1 2 3 4 5 6 7 8 9 10 11} {eco_pin [eco_register "u_apb/bridge_addr\[$bit\]"] Q}]
-set low  [eco_out [eco_cell nor4_1 u_regs/eco_address_low [list A [lindex $address 0] B [lindex $address 1] C [lindex $address 2] D [lindex $address 3]]]]
-set mid  [eco_out [eco_cell nor4_1 u_regs/eco_address_mid [list A [lindex $address 5] B [lindex $address 6] C [lindex $address 7] D [lindex $address 8]]]]
-set high [eco_out [eco_cell nor3_1 u_regs/eco_address_high [list A [lindex $address 9] B [lindex $address 10] C [lindex $address 11]]]]
-set chan_status [eco_out [eco_cell and4_1 u_regs/eco_chan_status [list A $low B $mid C $high D [lindex $address 4]]]]
+set low   [eco_out [eco_cell or4_1 u_regs/eco_address_low [list A [lindex $address 0] B [lindex $address 1] C [lindex $address 2] D [lindex $address 3]]]]
+set mid   [eco_out [eco_cell or4_1 u_regs/eco_address_mid [list A [lindex $address 5] B [lindex $address 6] C [lindex $address 7] D [lindex $address 8]]]]
+set high  [eco_out [eco_cell or3_1 u_regs/eco_address_high [list A [lindex $address 9] B [lindex $address 10] C [lindex $address 11]]]]
+set other [eco_out [eco_cell or4b_1 u_regs/eco_other_address [list A $low B $mid C $high D_N [lindex $address 4]]]]
 
 # The read data registers' enable is the access strobe
 set read_reference [eco_register {u_regs/bridge_rdata[13]}]
 set access [eco_pin $read_reference DE]
 set write  [eco_pin [eco_register u_apb/bridge_write] Q]
-set clear  [eco_out [eco_cell and3_1 u_regs/eco_clear [list A $access B $write C $chan_status]]]
+set clear  [eco_out [eco_cell and3b_1 u_regs/eco_clear [list A_N $other B $access C $write]]]
 
 # ------------------------------------------------------------------
 # Flags and read data
@@ -57,7 +60,7 @@ foreach chan {0 1} bit {16 17} {
   set flop [eco_flop sdfrtp_1 "u_regs/overrun\[$chan\]\$_DFF_PN0_" $flag_reference [list D $next]]
   eco_connect [$flop findITerm Q] $flag
 
-  set value [eco_out [eco_cell and2_1 u_regs/eco_read_$bit [list A $chan_status B $flag]]]
+  set value [eco_out [eco_cell and2b_1 u_regs/eco_read_$bit [list A_N $other B $flag]]]
   set flop  [eco_flop sedfxtp_1 "u_regs/bridge_rdata\[$bit\]\$_SDFFCE_PN0P_" $read_reference [list D $value DE $access]]
   set rdata [eco_new_net "bridge_rdata\[$bit\]"]
   eco_connect [$flop findITerm Q] $rdata

@@ -225,10 +225,12 @@ proc fan_in {net depth} {
 # Parasitics and start
 # ------------------------------------------------------------------
 
+set spef_read 0
 if {[info exists ::env(ECO_SPEF_DIR)] && [file isdirectory $::env(ECO_SPEF_DIR)]} {
   foreach {corner file} {slow ss_100C_1v60.spef fast ff_n40C_1v95.spef} {
     read_spef -corner $corner [file join $::env(ECO_SPEF_DIR) $file]
   }
+  set spef_read 1
 }
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -378,27 +380,33 @@ foreach inst $::eco_cells {
   }
 }
 
-# Every cell of the base stays where it is
-set locked {}
-foreach inst [$block getInsts] {
-  if {[info exists before([$inst getName])] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# Only the cells named in free move in legalisation
+proc legalise {free} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $free [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+set new_cells [dict create]
+foreach inst $::eco_cells {
+  dict set new_cells [$inst getName] $inst
 }
-check_placement -verbose
-
+legalise $new_cells
 
 # ------------------------------------------------------------------
 # Repair of the new logic
 # ------------------------------------------------------------------
 
 # Each new cell takes a drive strength for the wire and loads on its
-# output, judged from the placed pins; the base's cells are left as they are
+# output, judged from the placed pins
 proc output_length {inst} {
   set block [ord::get_db_block]
   foreach iterm [$inst getITerms] {
@@ -437,33 +445,99 @@ foreach inst $::eco_cells {
     }
   }
 }
+legalise $new_cells
 
-foreach inst [$block getInsts] {
-  if {[info exists before([$inst getName])] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-set moved 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[info exists before($name)] && [lrange $before($name) 1 2] ne [$inst getLocation]} {
-    incr moved
-  }
-}
-puts "eco: [llength $::eco_cells] cells added, [llength $removed] removed, $moved of $start_cells moved"
+# ------------------------------------------------------------------
+# Setup repair on the ECO's paths
+# ------------------------------------------------------------------
 
-# Every net estimated from placement, routed ones too
-estimate_parasitics -placement
+# The timer's names of bus bits carry no escapes, so a database name
+# matches as a pattern only with its brackets as wildcards
+proc sta_pattern {name} {
+  return [string map {\\[ ? \\] ?} $name]
+}
+
+# Sign-off's parasitics still hold for every net that the ECO left alone,
+# and only the new and changed nets are estimated from placement. An
+# estimate of every net from placement read 1.6 ns optimistic on ECO A's
+# path in R016.
+if {$spef_read} {
+  est::set_parasitics_src placement
+  dict for {name net} $::eco_touched {
+    foreach sta_net [get_nets [sta_pattern $name]] {
+      est::estimate_parasitic_net $sta_net
+    }
+  }
+} else {
+  estimate_parasitics -placement
+}
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
-report_checks -path_delay max -through [get_pins -of_objects [get_cells {*/eco_* eco_*}]] -group_path_count 5 \
-  -format full_clock_expanded -digits 3
-report_checks -path_delay min -through [get_pins -of_objects [get_cells {*/eco_* eco_*}]] -digits 3
+
+# ECO A's hold adds three stages to a host lane's path through the arbiter
+# to its write pointer, which had 0.44 ns to spare in R014's base. Each
+# logic cell after the launching register on a path through new cells under
+# the margin takes the next drive strength of its kind, base cells
+# included. The nets of resized cells keep their parasitics; on R016's ECO
+# revision one such pass took sign-off's -0.807 ns to +0.093 ns.
+proc upsize_paths {margin through} {
+  upvar #0 trunk_nets trunk_nets
+  set resized [dict create]
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set count [dict size $resized]
+    foreach end [find_timing_paths -path_delay max -group_path_count 100 -slack_max $margin -through $through] {
+      set start [sta::sta_to_db_pin [get_property $end startpoint]]
+      set launched [expr {$start eq "NULL"}]
+      foreach pin [lreverse [[$end path] pins]] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || ![$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {!$launched} {
+          set launched [expr {$inst eq [$start getInst]}]
+          continue
+        }
+        set name [[$inst getMaster] getName]
+        if {[dict exists $resized [$inst getName]] || [[$inst getMaster] isSequential] || [$inst isDoNotTouch] ||
+            [dict exists $trunk_nets [[$iterm getNet] getName]] || [regexp {__(clk|dly|conb)} $name] ||
+            ![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_([0-9]+)$} $name -> kind size]} {
+          continue
+        }
+        foreach larger {2 4 6 8 12 16} {
+          set master [[ord::get_db] findMaster ${kind}_$larger]
+          if {$larger > $size && $master ne "NULL"} {
+            $inst swapMaster $master
+            dict set resized [$inst getName] $inst
+            puts "eco: [$inst getName] from $name to ${kind}_$larger"
+            break
+          }
+        }
+      }
+    }
+    report_worst_slack -max -digits 3
+    if {[dict size $resized] == $count} {
+      break
+    }
+  }
+  dict for {name inst} $resized {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set ::eco_touched [$net getName] $net
+      }
+    }
+  }
+  return $resized
+}
+set eco_pins [get_pins -of_objects [get_cells [lmap inst $::eco_cells {sta_pattern [$inst getName]}]] -filter "direction == output"]
+set resized [upsize_paths 0.4 $eco_pins]
+legalise [dict merge $new_cells $resized]
+
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_checks -path_delay max -through $eco_pins -group_path_count 5 -format full_clock_expanded -digits 3
+report_checks -path_delay min -through $eco_pins -digits 3
 
 # ------------------------------------------------------------------
 # Routing
@@ -477,12 +551,44 @@ dict for {name net} [dict merge $::eco_touched $trunk_nets [no_access_nets]] {
 puts "eco: [dict size $::eco_touched] nets to route, and [dict size $trunk_nets] trunk nets"
 global_route -end_incremental
 
-
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty OR_SEED]} {
   lappend route_args -or_seed $::env(OR_SEED)
 }
 route_or_stop $route_args
+
+# ------------------------------------------------------------------
+# Setup repair on the routed nets
+# ------------------------------------------------------------------
+
+# The placement estimate of a routed net that gained pins reads far too
+# low: 30 fF against sign-off's 191 fF on the host lane's bank repeater in
+# R016. So the new wires are extracted with the PDK's slow-corner rules, and
+# the paths through new cells are sized once more to a smaller margin. Only
+# the resized cells move, and only their nets are routed again.
+define_process_corner -ext_model_index 0 slow
+extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+write_spef $::env(RESULTS_DIR)/6_0_eco_slow.spef
+read_spef -corner slow $::env(RESULTS_DIR)/6_0_eco_slow.spef
+report_worst_slack -max -digits 3
+report_checks -path_delay max -through $eco_pins -digits 3
+
+set routed_resized [upsize_paths 0.15 $eco_pins]
+if {[dict size $routed_resized] > 0} {
+  global_route -start_incremental
+  legalise $routed_resized
+  dict for {name inst} $routed_resized {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental
+  route_or_stop $route_args
+  set resized [dict merge $resized $routed_resized]
+}
 
 # Diodes after detailed routing only. A repair with margin before it works
 # from the routed wires of the whole top, and on R014's top it put in 430
@@ -490,14 +596,80 @@ route_or_stop $route_args
 # routed again after these rounds: its wires now come from this session's
 # first detailed route, as in the flow, and a last trunk route on R014's top
 # put 4 nets beside it back over the ratio.
-for {set round 0} {$round < 5 && [check_antennas]} {incr round} {
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas
   route_or_stop $route_args
 }
-check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
+
+# A net still over the ratio gets a buffer beside each pin that is
+# reported, so that the pin keeps only a short stub. On R015's base, diodes
+# took 15 nets over the ratio to 2 in three rounds and to 1 in five.
+set report $::env(REPORTS_DIR)/6_0_eco_antennas.log
+if {[check_antennas -report_file $report]} {
+  set stream [open $report]
+  set pins [lsort -unique [lmap {line pin} [regexp -all -inline -line {^\s*Pin:\s+(\S+)} [read $stream]] {set pin}]]
+  close $stream
+  global_route -start_incremental
+  set added 0
+  foreach pin $pins {
+    set slash [string last / $pin]
+    set inst  [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$slash + 1}] end]]}]
+    if {$iterm eq "NULL"} {
+      error "eco: antenna pin $pin not found"
+    }
+    set net [$iterm getNet]
+    if {[dict exists $trunk_nets [$net getName]]} {
+      continue
+    }
+    set sta_net [get_nets [sta_pattern [$net getName]]]
+    set load {}
+    foreach sta_pin [get_pins -of_objects $sta_net] {
+      if {[sta::sta_to_db_pin $sta_pin] eq $iterm} {
+        set load $sta_pin
+      }
+    }
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -net $sta_net -load_pins $load \
+      -location [list [$block dbuToMicrons $x] [$block dbuToMicrons $y]] -buffer_name eco_antenna_buffer_$added
+    incr added
+    puts "eco: buffer beside antenna pin $pin"
+  }
+  set buffers [dict create]
+  foreach inst [$block getInsts] {
+    if {[string match *eco_antenna_buffer* [$inst getName]]} {
+      dict set buffers [$inst getName] $inst
+    }
+  }
+  legalise $buffers
+  dict for {name inst} $buffers {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental
+  route_or_stop $route_args
+  for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
+    repair_antennas
+    route_or_stop $route_args
+  }
+}
+check_antennas -report_file $report
 if {![design_is_routed]} {
   error "eco: unrouted nets remain"
 }
+
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists before($name)] && [lrange $before($name) 1 2] ne [$inst getLocation]} {
+    incr moved
+  }
+}
+puts "eco: [llength $::eco_cells] cells added, [llength $removed] removed, [dict size $resized] resized, $moved of $start_cells moved"
 
 # ------------------------------------------------------------------
 # Fill and result

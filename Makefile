@@ -185,7 +185,8 @@ closure-round:
 # Both levels to GDS, the sign-off command on each, then the project's own
 # checks of what the command does not measure; then the ECO revision, its
 # sign-off and the same checks on it. The partition is signed off
-# while the top is built; the top's run reads the partition's report. A
+# while the top is built, and the base's own checks run while the ECO
+# revision is built; the top's run reads the partition's report. A
 # level's verdict other than SIGNOFF PASS is recorded and the run goes on,
 # so that every check reports. Each run writes its figures to
 # runs/signoff.csv, to be committed with the run's record.
@@ -208,8 +209,10 @@ signoff:
 	rm -rf $(VERDICTS)
 	$(MAKE) --no-print-directory -j 2 chan-signoff top-signoff VIEW_SOURCE=6_final
 	status=0; \
-	flow/scripts/own_checks.sh $(OWN_CHECKS) || status=1; \
+	flow/scripts/own_checks.sh $(OWN_CHECKS) > $(VERDICTS)/own_checks.log 2>&1 & checks=$$!; \
 	$(MAKE) --no-print-directory eco-signoff VIEW_SOURCE=6_final || status=1; \
+	wait $$checks || status=1; \
+	cat $(VERDICTS)/own_checks.log; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	for level in dpm_chan dpm dpm_eco; do \
 	  echo "$$level: sign-off $$(cat $(VERDICTS)/$$level)"; \

@@ -1157,9 +1157,23 @@ arbiter logic rather than between the lane and the arbiter, and it taps the
 lane's bank and request where they reach the arbiter, behind the repeaters
 of the base. The channel's urgent request is one AND-OR stage (a32o) from the
 level bits, because the partition's status pins reach the arbiter about as
-late as the host lanes' requests. Every new cell is then sized for the wire
-and loads on its output. Only new cells are placed, the base's cells are
-locked in legalisation, and only the nets whose pins changed are routed again.
+late as the host lanes' requests. The count logic is placed beside the count
+flops. The CHAN_STATUS decode takes address bits that lie up to 0.5 mm apart,
+so its cells are OR gates and ANDs with an inverted input, whose outputs are
+buffered.
+
+Every new cell is sized for the wire and loads on its output. Each logic cell
+on a path through new cells with less than 0.4 ns of setup slack then takes
+the next drive strength of its kind, base cells included; the nets that the
+ECO left alone are timed with sign-off's parasitics and the new ones are
+estimated from placement. Only new and resized cells are placed, every other
+cell is locked in legalisation, and only the nets whose pins changed are
+routed again. The placement estimate of a routed net that gains pins reads far
+low (30 fF against 191 fF on the host lane's bank repeater in run R016), so
+after detailed routing the wires are extracted with the kit's slow-corner
+rules and the same paths are sized once more, to 0.15 ns. Diodes then repair
+antenna violations, and a pin that is still over the ratio gets a buffer beside
+it.
 
 13 Protocol models
 ==================

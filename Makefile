@@ -193,16 +193,22 @@ closure-round:
 OWN_CHECKS = scan-sim reset-sim flat-timing flat-clock idle-power ir-total utilization gated-flat
 VERDICTS   = $(ROOT)/build/verdicts
 
+# A level's verdict is the last SIGNOFF line of its log in lower case (pass,
+# open, fail), or error where there is none. The command's exit status alone
+# does not tell SIGNOFF OPEN from SIGNOFF PASS.
+verdict = sed -n 's/^SIGNOFF \([A-Z]*\).*/\1/p' $(VERDICTS)/$(1).log | tail -1 | tr A-Z a-z | grep . > $(VERDICTS)/$(1) \
+	  || echo error > $(VERDICTS)/$(1)
+
 chan-signoff: chan-finish
 	mkdir -p $(VERDICTS)
-	signoff run signoff/dpm_chan.toml -j 4 --record > $(VERDICTS)/dpm_chan.log 2>&1 \
-	  && echo pass > $(VERDICTS)/dpm_chan || echo fail > $(VERDICTS)/dpm_chan
+	signoff run signoff/dpm_chan.toml -j 4 --record > $(VERDICTS)/dpm_chan.log 2>&1 || true
+	$(call verdict,dpm_chan)
 	tail -3 $(VERDICTS)/dpm_chan.log
 
 top-signoff: top-closure chan-signoff
 	mkdir -p $(VERDICTS)
-	signoff run signoff/dpm.toml -j $(THREADS) --record > $(VERDICTS)/dpm.log 2>&1 \
-	  && echo pass > $(VERDICTS)/dpm || echo fail > $(VERDICTS)/dpm
+	signoff run signoff/dpm.toml -j $(THREADS) --record > $(VERDICTS)/dpm.log 2>&1 || true
+	$(call verdict,dpm)
 	tail -3 $(VERDICTS)/dpm.log
 
 signoff:

@@ -60,8 +60,8 @@ arb-check: eco-sources
 
 eco-signoff: eco
 	mkdir -p $(VERDICTS)
-	signoff run signoff/dpm_eco.toml -j $(THREADS) --record > $(VERDICTS)/dpm_eco.log 2>&1 \
-	  && echo pass > $(VERDICTS)/dpm_eco || echo fail > $(VERDICTS)/dpm_eco
+	signoff run signoff/dpm_eco.toml -j $(THREADS) --record > $(VERDICTS)/dpm_eco.log 2>&1 || true
+	$(call verdict,dpm_eco)
 	tail -3 $(VERDICTS)/dpm_eco.log
 
 # The project's own checks on the ECO revision, with their rows in

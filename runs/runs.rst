@@ -46,6 +46,9 @@ R015  dpm_chan                    GDS, SIGNOFF PASS     +0.22     0          +0.
 R015  dpm                         GDS, slack check      -0.14     -0.26      +0.12      0         --     --
 R015  dpm (repair round)          GDS, SIGNOFF PASS     +0.10     0          +0.14      0         0      312,905
 R016  dpm_eco (on R014's top)     GDS, full sign-off    -0.81     -1.66      +0.15      --        0      315,739
+R017  dpm_chan                    GDS, SIGNOFF PASS     +0.22     0          +0.17      0         0      97,510
+R017  dpm (repair round)          GDS, SIGNOFF PASS     +0.10     0          +0.14      0         0      312,905
+R018  dpm_eco (on R017's top)     GDS, SIGNOFF PASS     +0.10     0          +0.14      --        0      314,387
 ====  ==========================  ====================  ========  =========  =========  ========  =====  ===========
 
 A dash means the stage that gives the figure was not reached. R004's partition

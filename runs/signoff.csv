@@ -63,17 +63,17 @@ dpm_eco,bench_load_start_ns,15914.1
 dpm_eco,bench_selftest_boundary_offset,4
 dpm_eco,bench_selftest_cycles,7174
 dpm_eco,bench_track_depth,16
-dpm_eco,cell_area_um2,315739
+dpm_eco,cell_area_um2,314387
 dpm_eco,core_area_um2,6.12551e+06
 dpm_eco,die_area_um2,6.23657e+06
 dpm_eco,excepted_endpoints,216
 dpm_eco,exceptions,10
-dpm_eco,hold_slack_ns,0.150032
+dpm_eco,hold_slack_ns,0.13883
 dpm_eco,max_delays_ns,30
-dpm_eco,moved_share,0
+dpm_eco,moved_share,0.0404896
 dpm_eco,period_ns,13.333
-dpm_eco,power_mw,98.2917
-dpm_eco,setup_slack_ns,-0.806823
+dpm_eco,power_mw,97.815
+dpm_eco,setup_slack_ns,0.098088
 dpm_eco,synth_cells,22950
 dpm_eco,timed_endpoints,27426
-dpm_eco,wire_length_um,2.86122e+06
+dpm_eco,wire_length_um,2.83166e+06

@@ -13,29 +13,16 @@ placed twice; everything else is the top level `dpm`.
 
 ## Status
 
-The design is not signed off yet. Both levels of the base revision give
-SIGNOFF PASS and every own check passes on them, but make signoff did not
-run to its end as one command, and the ECO revision misses setup. In run
-R015, `make signoff` rebuilt both
-levels from a clean clone of commit 307aff3. The partition `dpm_chan` gives
-SIGNOFF PASS. The top's repair round stopped in detailed routing on a pin
-without an access point (DRT-1231), and make stopped there. Since commit
-b22ccac the round writes such a pin down and make runs it again with that
-pin's net routed again; run that way with `make closure-round` on R015's
-routed top, it routed clean, and its result gives SIGNOFF PASS with 30 checks
-passing. Every own check passes on it, flat timing included. The RTL is
-frozen at commit bc34d70 (tag rtl-freeze); from the freeze on, an RTL change
-needs a reason from a report, a review or a failing test, written in its
-commit and in runs/. The figures below come from R015, with the flow at
-commit 307aff3 and the repair round at commit b22ccac.
-
-The ECO revision (ECO A, then ECO B, on the routed base) is built by
-`make eco` and is not signed off. In run R016, on R014's signed-off top, it
-added 69 cells and moved none, and equivalence with the changed RTL, the
-bench, the frozen-design check, antennas, DRC and LVS pass. Setup misses by
--0.807 ns at ss_100C_1v60 on the host lane's path through ECO A's hold into
-the arbiter, and two pins of ECO B's address decode are over the slew limit.
-Both stand in signoff/pending.
+Every level gives SIGNOFF PASS and every own check passes, but not yet
+within one make signoff run. Run R017 ran `make signoff` from a clean clone
+of commit 1370125 through the base: partition SIGNOFF PASS (27 checks), top
+SIGNOFF PASS after its repair round (30 checks), all own checks passing, with
+files identical to R015's. Its ECO stage (old scripts) was stopped. Run R018
+built the ECO revision with the scripts of commit 5be31fa on that base:
+SIGNOFF PASS (31 checks), setup +0.098 ns, 72 cells added, 0.04% moved, and
+every own check passes on it. The figures below come from R017 (base) and
+R018 (ECO). A whole make signoff takes over six hours. The RTL is frozen at
+commit bc34d70 (tag rtl-freeze).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -56,24 +43,14 @@ Both stand in signoff/pending.
 | Control outputs after reset (four-state) | none unknown | 20 of 20 known | reset-sim, R015 |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | R015 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, after the repair round | R015 |
-| ECO revision: cells added, cells moved | at most 150, at most 1% | 69 added, 2 tie cells removed, 0 moved | eco_round.tcl and sign-off frozen check, R016 |
-| ECO revision sign-off | SIGNOFF PASS | not signed off: setup -0.807 ns, slew 1.745 ns on two pins | R016 |
+| ECO revision: cells added, cells moved | at most 150, at most 1% | 72 added, 2 removed, 31 resized, 0.04% moved | sign-off frozen check, R018 |
+| ECO revision sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, setup +0.098 ns, hold +0.139 ns | R018 |
 
-Open work: the ECO revision's timing. ECO A's hold puts three stages into the
-host lane's path from its bank register through the arbiter to its own
-write pointer, which had 0.44 ns to spare in the base, and the extra loads on
-the lane's bank repeater slow it by 0.4 ns more. The next step is to size the
-base cells on that path (the arbiter's one-drive NAND and NOR stages and the
-host lane's nand2_1 after its grant) or to take the channel levels from a
-register. On R015's base, `make eco` added the same 69 cells and moved none,
-but its diode rounds left two nets over the antenna ratio, and that revision
-was not signed off. The own checks on R016's ECO revision pass but for flat
-timing (-0.916 ns, the same path into u_chan1). Five mutants survive the bench (top: the tracker
-entry count's load enable stuck at 1, twice; partition: the ring's clock gate
-enable stuck open, and the inbound stage_valid and stall flops without reset).
-Worked through by hand, none of them changes what the ports or registers show,
-but no tool has proved them equivalent, so they stand as known survivors.
-signoff/pending lists each open item with its figure and cause.
+Open work: one make signoff run to its end with the ECO stage. Five mutants
+survive the bench (top: the tracker entry count's load enable stuck at 1,
+twice; partition: the ring's clock gate enable stuck open, and the inbound
+stage_valid and stall flops without reset); by hand none changes what the
+ports or registers show, but no tool has proved them equivalent.
 
 ## Layout of the repository
 

@@ -8,6 +8,8 @@ SHELL := /bin/bash
 
 FLOW_HOME ?= /opt/orfs/flow
 THREADS   ?= 8
+# signoff run on the top and the ECO revision, while no flow runs beside it
+SIGNOFF_THREADS ?= 12
 ROOT      := $(CURDIR)
 
 # Each flow runs its stages one at a time, also under make -j
@@ -207,19 +209,27 @@ chan-signoff: chan-finish
 
 top-signoff: top-closure chan-signoff
 	mkdir -p $(VERDICTS)
-	signoff run signoff/dpm.toml -j $(THREADS) --record > $(VERDICTS)/dpm.log 2>&1 || true
+	signoff run signoff/dpm.toml -j $(SIGNOFF_THREADS) --record > $(VERDICTS)/dpm.log 2>&1 || true
 	$(call verdict,dpm)
 	tail -3 $(VERDICTS)/dpm.log
 
+# The ECO revision's synthesis runs beside the top's sign-off; its round
+# beside the base's own checks; its checks that read only its database
+# beside its sign-off, and the rest after it.
 signoff:
 	rm -rf $(VERDICTS)
-	$(MAKE) --no-print-directory -j 2 chan-signoff top-signoff VIEW_SOURCE=6_final
+	$(MAKE) --no-print-directory -j 3 chan-signoff top-signoff eco-synth-after-top VIEW_SOURCE=6_final
 	status=0; \
-	flow/scripts/own_checks.sh $(OWN_CHECKS) > $(VERDICTS)/own_checks.log 2>&1 & checks=$$!; \
-	$(MAKE) --no-print-directory eco-signoff VIEW_SOURCE=6_final || status=1; \
+	OWN_JOBS=3 flow/scripts/own_checks.sh $(OWN_CHECKS) > $(VERDICTS)/own_checks.log 2>&1 & checks=$$!; \
+	$(MAKE) --no-print-directory eco ECO_SYNTH_DONE=1 VIEW_SOURCE=6_final || status=1; \
 	wait $$checks || status=1; \
 	cat $(VERDICTS)/own_checks.log; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
+	$(MAKE) --no-print-directory eco-checks ECO_CHECKS="$(ECO_DB_CHECKS)" OWN_JOBS=3 \
+	  > $(VERDICTS)/eco_db_checks.log 2>&1 & checks=$$!; \
+	$(MAKE) --no-print-directory eco-signoff ECO_BUILT=1 VIEW_SOURCE=6_final || status=1; \
+	wait $$checks || status=1; \
+	cat $(VERDICTS)/eco_db_checks.log; \
+	$(MAKE) --no-print-directory eco-checks ECO_CHECKS="$(ECO_VIEW_CHECKS)" OWN_JOBS=3 || status=1; \
 	for level in dpm_chan dpm dpm_eco; do \
 	  echo "$$level: sign-off $$(cat $(VERDICTS)/$$level)"; \
 	  grep -qx pass $(VERDICTS)/$$level || status=1; \

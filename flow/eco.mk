@@ -16,7 +16,7 @@ ECO_RTL      = $(filter-out $(ECO_WORK)/rtl/dpm_chan%, $(sort $(wildcard $(ECO_W
 ECO_BASE_DIR = $(TOP_WORK)/results/sky130hd/dpm/closure
 ECO_SPEF_DIR ?= $(ROOT)/build/signoff/dpm/parasitics
 
-.PHONY: eco-sources eco-synth eco-round eco eco-signoff eco-checks eco-bench arb-check
+.PHONY: eco-sources eco-synth eco-synth-after-top eco-round eco eco-signoff eco-checks eco-bench arb-check
 
 eco-sources:
 	rm -rf $(ECO_WORK)/rtl $(ECO_WORK)/tb
@@ -32,8 +32,13 @@ eco-sources:
 eco-synth: eco-sources
 	$(TOP_FLOW) FLOW_VARIANT=eco VERILOG_FILES="$(ECO_RTL)" synth
 
+# The synthesis once the top is routed and repaired, beside its sign-off
+# (make signoff); the round then runs with ECO_SYNTH_DONE=1
+eco-synth-after-top: top-closure
+	$(MAKE) --no-print-directory eco-synth
+
 # ECO A, then ECO B, on a copy of the signed-off top's database
-eco-round: eco-synth
+eco-round: $(if $(ECO_SYNTH_DONE),,eco-synth)
 	cp $(ECO_BASE_DIR)/6_final.odb $(ECO_RESULT)/6_0_routed.odb
 	cp $(ECO_BASE_DIR)/6_final.sdc $(ECO_RESULT)/6_0_routed.sdc
 	rm -f $(ECO_RESULT)/no_access_pins.txt
@@ -58,16 +63,26 @@ arb-check: eco-sources
 	tests/eco/run_arb.sh $(ECO_WORK)/rtl
 	tests/eco/run_arb_fault.sh
 
-eco-signoff: eco
+# With ECO_BUILT=1 (make signoff) it judges the revision already built
+eco-signoff: $(if $(ECO_BUILT),,eco)
 	mkdir -p $(VERDICTS)
-	signoff run signoff/dpm_eco.toml -j $(THREADS) --record > $(VERDICTS)/dpm_eco.log 2>&1 || true
+	signoff run signoff/dpm_eco.toml -j $(SIGNOFF_THREADS) --record > $(VERDICTS)/dpm_eco.log 2>&1 || true
 	$(call verdict,dpm_eco)
 	tail -3 $(VERDICTS)/dpm_eco.log
 
 # The project's own checks on the ECO revision, with their rows in
-# signoff/pending under eco-
+# signoff/pending under eco-. Those in ECO_DB_CHECKS read only the ECO
+# database and the flow's files, so make signoff runs them beside the
+# ECO revision's sign-off; those in ECO_VIEW_CHECKS read its report,
+# netlist and extraction, and arb-check copies the ECO sources again,
+# which that sign-off reads.
+ECO_DB_CHECKS   = scan-sim reset-sim idle-power utilization gated-flat
+ECO_VIEW_CHECKS = flat-timing flat-clock ir-total arb-check
+ECO_CHECKS     ?= $(ECO_DB_CHECKS) $(ECO_VIEW_CHECKS)
+
 eco-checks:
 	OWN_PREFIX=eco- FLAT_TOP_VIEWS=$(ROOT)/build/signoff/dpm_eco FLAT_WORK=$(ROOT)/build/flat_eco \
 	TARGET_TOP_DIR=$(ECO_RESULT) TOP_REPORT=$(ROOT)/build/signoff/dpm_eco/report.json \
 	TARGETS_WORK=$(ROOT)/build/targets_eco GATE_TOP_NETLIST=$(ECO_RESULT)/6_final.v GATE_WORK=$(ROOT)/build/gate_sim_eco \
-	  flow/scripts/own_checks.sh $(OWN_CHECKS) arb-check
+	OWN_JOBS=$(OWN_JOBS) OWN_LOGS=$(ROOT)/build/own_checks/eco-$(word 1,$(ECO_CHECKS)) \
+	  flow/scripts/own_checks.sh $(ECO_CHECKS)

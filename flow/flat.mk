@@ -32,11 +32,11 @@ FLAT_STA = sta -no_init -no_splash -threads 1 -exit
 
 .PHONY: flat-timing flat-clock
 
-# Every mode and corner runs, and the target fails at the end if any did;
-# the fault test then runs on the same inputs
+# Every mode and corner runs, the four side by side, and the target fails
+# at the end if any did; the fault test then runs on the same inputs
 flat-timing:
 	mkdir -p $(FLAT_WORK)
-	status=0; \
+	status=0; pids=; \
 	for corner in slow fast; do \
 	  if [ $$corner = slow ]; then top_spef=$(TOP_SPEF_SLOW); chan_spef=$(CHAN_SPEF_SLOW); \
 	  else top_spef=$(TOP_SPEF_FAST); chan_spef=$(CHAN_SPEF_FAST); fi; \
@@ -44,7 +44,13 @@ flat-timing:
 	    log=$(FLAT_WORK)/timing_$${mode}_$$corner.log; \
 	    CORNER=$$corner DPM_MODE=$$mode TOP_NETLIST=$(FLAT_TOP_NETLIST) CHAN_NETLIST=$(FLAT_CHAN_NETLIST) \
 	      TOP_SPEF=$$top_spef CHAN_SPEF=$$chan_spef \
-	      $(FLAT_STA) $(FLAT_ROOT)/flow/scripts/flat_timing.tcl > $$log 2>&1 || status=1; \
+	      $(FLAT_STA) $(FLAT_ROOT)/flow/scripts/flat_timing.tcl > $$log 2>&1 & pids="$$pids $$!"; \
+	  done; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for corner in slow fast; do \
+	  for mode in func shift; do \
+	    log=$(FLAT_WORK)/timing_$${mode}_$$corner.log; \
 	    grep -E '^(PASS|FAIL|NONE|FLAT TIMING) ' $$log || tail -5 $$log; \
 	  done; \
 	done; \

@@ -55,9 +55,12 @@ done
 mkdir -p "$work"
 
 # Icarus 13 has no string getc, so the SRAM model is compiled from a copy
-# that indexes the string instead
+# that indexes the string instead. The scan and reset runs may start side
+# by side, so each writes its copy under a name of its own and moves it in
+# place, and neither compiles a half-written file.
 sram_model=$work/sram_model.sv
-sed 's/\.getc(\([^()]*\))/[\1]/g' "$root/tb/sram_model.sv" > "$sram_model"
+sed 's/\.getc(\([^()]*\))/[\1]/g' "$root/tb/sram_model.sv" > "$sram_model.$$"
+mv -f "$sram_model.$$" "$sram_model"
 
 compile() {
   local folder=$1

@@ -49,6 +49,9 @@ R016  dpm_eco (on R014's top)     GDS, full sign-off    -0.81     -1.66      +0.
 R017  dpm_chan                    GDS, SIGNOFF PASS     +0.22     0          +0.17      0         0      97,510
 R017  dpm (repair round)          GDS, SIGNOFF PASS     +0.10     0          +0.14      0         0      312,905
 R018  dpm_eco (on R017's top)     GDS, SIGNOFF PASS     +0.10     0          +0.14      --        0      314,387
+R019  dpm_chan                    GDS, SIGNOFF PASS     +0.22     0          +0.17      0         0      97,510
+R019  dpm (repair round)          GDS, SIGNOFF PASS     +0.10     0          +0.14      0         0      312,905
+R019  dpm_eco                     GDS, SIGNOFF PASS     +0.10     0          +0.14      --        0      314,387
 ====  ==========================  ====================  ========  =========  =========  ========  =====  ===========
 
 A dash means the stage that gives the figure was not reached. R004's partition
@@ -74,8 +77,10 @@ which ran after it on the same build; its rows have sign-off's figures. R015
 is the third; it stopped at the repair round, which then ran by hand on the
 same build. Its flow row is sign-off's slack check of the flow's top, and its
 other rows have sign-off's figures. R016 is the ECO revision on R014's
-signed-off top, with sign-off's figures. R006 and R007 were stopped after the third routing pass, too early (R006 says
-why). R003's partition
+signed-off top, with sign-off's figures. R019 is the first ``make signoff``
+that ran to its end with the ECO revision, and all its rows have sign-off's
+figures. R006 and R007 were stopped after the third routing pass, too early
+(R006 says why). R003's partition
 figures after its tree are the flow's report from before its post-tree repair
 (the repair did not exist yet); R003 explains them.
 

@@ -95,6 +95,25 @@ What was not run
 ----------------
 
 The rtl check again notes that 74 of 13,979 compare points rest on 20,000
-random cycles, not a proof. The sign-off's mutation check leaves three
-survivors in the partition, listed in the README; the two survivors of the
-top in earlier runs are now proved equivalent by the check itself.
+random cycles, not a proof. The sign-off's mutation check left three
+survivors in the partition (31, 101 and 103); the two survivors of the top
+in earlier runs are now proved equivalent by the check itself.
+
+Partition checks after the run
+------------------------------
+
+After this run the partition's configuration gained an extra bench: the top
+bench with DPM_PARTITION_CHECKS defined and the core_reset run alone, which
+checks stall, idle and lane_req_valid of both channels a tenth of a period
+after the synchronized core reset falls. ``signoff run
+signoff/dpm_chan.toml -j 10`` on this run's build then gave SIGNOFF PASS with
+28 checks. Survivor 103 (stall never reset) is now caught::
+
+    ERROR at 189005.1 ns: channel stall not cleared by the core reset
+    103,control,caught,dpm_tb.test=core_reset,rtl/dpm_chan.sv:221: stall is never reset
+
+Survivors 31 (u_rx.stage_valid never reset) and 101 (the ring's busy term
+stuck at 1) remain. The catch of 103 rests on the core_reset run's traffic,
+which happens to hold stall high when the reset asserts, and an extra bench
+does not count at a release. The top's configuration and bench runs are
+unchanged, so its sign-off in this run stands.

@@ -91,3 +91,20 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after global placement"
+
+# ------------------------------------------------------------------
+# Partition checks on RTL
+# ------------------------------------------------------------------
+
+# The top bench with checks at the partition's ports, which the flat
+# netlists of gatesim do not hold
+[[extra_bench]]
+top       = "dpm_tb"
+files     = ["rtl/dpm_apb.sv", "rtl/dpm_arb.sv", "rtl/dpm_bank.sv", "rtl/dpm_host.sv",
+             "rtl/dpm_host_lane.sv", "rtl/dpm_host_order.sv", "rtl/dpm_host_out.sv",
+             "rtl/dpm_mbist.sv", "rtl/dpm_regs.sv", "rtl/dpm_rst_sync.sv", "rtl/dpm_split.sv",
+             "rtl/dpm_split_queue.sv", "rtl/dpm_sram.sv", "rtl/dpm_sync.sv", "rtl/dpm_track.sv",
+             "rtl/dpm_xbar.sv", "rtl/dpm.sv", "tb/dpm_tb.sv", "tb/sram_model.sv"]
+timescale = "1ns/1ps"
+defines   = ["DPM_PARTITION_CHECKS"]
+plusargs  = ["+test=core_reset"]

@@ -2320,4 +2320,21 @@ module dpm_tb;
     finish_run();
   end
 
+`ifdef DPM_PARTITION_CHECKS
+
+  // ------------------------------------------------------------------
+  // Partition outputs at core reset
+  // ------------------------------------------------------------------
+
+  // The partition flops clear as soon as the synchronized core reset falls,
+  // so their outputs are judged before the next clock edge can load them.
+  always @(negedge dut.core_rst_n) begin
+    #(clk_period_ns * 0.1);
+    if (dut.u_chan0.stall !== 1'b0 || dut.u_chan1.stall !== 1'b0) report_error("channel stall not cleared by the core reset");
+    if (dut.u_chan0.idle !== 1'b1 || dut.u_chan1.idle !== 1'b1) report_error("channel idle not set by the core reset");
+    if (dut.u_chan0.lane_req_valid !== 1'b0 || dut.u_chan1.lane_req_valid !== 1'b0) report_error("lane request not cleared by the core reset");
+  end
+
+`endif
+
 endmodule

@@ -43,13 +43,17 @@ The RTL is frozen at commit bc34d70 (tag rtl-freeze).
 | ECO revision: cells added, cells moved | at most 150, at most 1% | 72 added, 2 removed, 31 resized, 0.04% moved | sign-off frozen check, R019 |
 | ECO revision sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, setup +0.098 ns, hold +0.139 ns; own checks pass (flat setup +0.074 ns, clk insertion 3.000 ns, idle 2.00%) | R019 |
 
-Open work: three mutants survive the bench in the partition (the inbound
-stage_valid and the stall flops without reset, and the ring's busy term that
-keeps its clock gate open stuck at 1). By hand none changes what the top's
-ports show, but no tool has proved that and no test catches them. The two
-survivors of the top in earlier runs are now proved equivalent by the
-mutation check. The rtl check proves 74 of 13,979 compare points only by
-random simulation.
+Open work: two mutants survive the bench in the partition (the inbound
+stage_valid flop without reset, and the ring's busy term stuck at 1, which
+keeps its clock gate open). By hand neither changes what the top's ports
+show, but no tool has proved that and no test catches them. A third, the
+stall flop without reset, is now caught by an extra run of the bench that
+checks the partition's outputs just after the core reset asserts (partition
+sign-off after R019, SIGNOFF PASS, 28 checks); as an extra bench it does not
+count at a release, and its catch rests on the core_reset run's traffic
+holding stall high at that moment. The two survivors of the top in earlier
+runs are now proved equivalent by the mutation check. The rtl check proves
+74 of 13,979 compare points only by random simulation.
 
 ## Layout of the repository
 

@@ -36,6 +36,7 @@ TYP_MACRO_LIBS  = $(SRAM_LIB) $(PARTITION_DIR)/dpm_chan_typ.lib
 export IO_CONSTRAINTS         = $(PROJECT_ROOT)/build/dpm/pins.tcl
 export TAPCELL_TCL            = $(PROJECT_ROOT)/flow/dpm/tapcell.tcl
 export PDN_TCL                = $(PROJECT_ROOT)/flow/dpm/pdn.tcl
+export POST_PDN_TCL           = $(PROJECT_ROOT)/flow/dpm/supply_pins.tcl
 export MAX_ROUTING_LAYER      = met5
 
 # ------------------------------------------------------------------

@@ -107,7 +107,7 @@ cpl_status       out  3      clk    6.0 ns  Bit 0 CRC error, bit 1 media error, 
 ===============  ===  =====  =====  ======  ============================================================
 
 cmd_ready is 1 only while CTRL.core_enable is 1, no self-test is requested or
-running, the completion tracker has a free entry (TRACK_DEPTH, 48 in this
+running, the completion tracker has a free entry (TRACK_DEPTH, 16 in this
 revision) and the previous command has been cut into parts. A command of
 count 0 is accepted and completes with status 100 (binary) and no data. LBA
 arithmetic is modulo 2^48, and BAND is sampled when a command is accepted.

@@ -600,16 +600,18 @@ The chains are stitched by the flow once the pins are placed. Each chain
 follows its flops in horizontal stripes, and starts and ends on the flops of
 its clock nearest its own scan_in and scan_out pins, because those ports keep
 only the rest of the functional cycle beyond their 10 ns budgets. The
-following table gives the assignment and estimated lengths.
+following table gives the assignment and the lengths in the base layout.
 
 =======  ===================  =====  ======================
-Chains   Flops                Clock  Length (estimate)
+Chains   Flops                Clock  Length (flops)
 =======  ===================  =====  ======================
 0, 1     u_chan0              clk    822 each
 2, 3     u_chan1              clk    822 each
-4 to 14  Top level            clk    about 450 each
-15       dpm_apb              pclk   about 90
+4 to 14  Top level            clk    382 each
+15       dpm_apb              pclk   62
 =======  ===================  =====  ======================
+
+The ECO revision adds its new flops to the chains of their reference flops.
 
 The longest chain takes about 33 us to load at 25 MHz. scan_out is tied low in
 the RTL until the flow stitches the chains.
@@ -752,7 +754,10 @@ scan_en, test_mode          static         10 ns           29.6 ns (shift)
 
 The inside figure is the period less the delay and the setup uncertainty. Every
 port is registered at the boundary, with at most the handshake gates between
-the port and its register. apb_presetn belongs to apb_*.
+the port and its register, except seqk_part_lba and seqk_part_count. These
+come from the split queue's head entry through its read multiplexer, and
+seq0_part_lba[11] is the top's worst setup endpoint at sign-off. apb_presetn
+belongs to apb_*.
 
 The constraints have a third mode, flow, which the implementation flow uses
 from synthesis to routing. It has the func clocks, holds test_mode low so that
@@ -789,7 +794,8 @@ margin over the typical view's 0.5 ns. The half cycle leaves 6.3 ns.
 
 dpm_chan is timed at its own level against its own mean register clock arrival,
 which the balanced top tree makes equal to the top's. Every partition output is
-driven from a register. The budgets split each path of section 9.3 between the
+driven from a register, except rx_ready, which is its register gated by the
+hold input. The budgets split each path of section 9.3 between the
 two levels, as in the following table, where the partition's share is the
 period less the delay and the 0.4 ns uncertainty.
 

@@ -87,7 +87,7 @@ figures after its tree are the flow's report from before its post-tree repair
 RTL freeze
 ----------
 
-The RTL is frozen at commit bc34d70 (tag rtl-freeze), after the changes that
+The RTL is frozen at commit bc34d70, after the changes that
 R010 and its bench findings called for: the host lanes' clock enable, three
 registers reset for the four-state check, and the sequencer's part offer. From
 then on an RTL change needs a reason from a report, a review or a failing test,

@@ -41,7 +41,7 @@ export PLACE_DENSITY = 0.62
 
 # The tree builder's leaf clusters stay; the gates move beside the clock pin
 # and the levels above the leaves are rebuilt (clock.tcl, which then runs the
-# shared post-tree repair), for the partition's 1.3 ns of the insertion budget
+# shared post-tree repair), for the partition's 1.4 ns of the insertion budget
 export CTS_CLUSTER_SIZE     = 40
 export CTS_CLUSTER_DIAMETER = 120
 export POST_CTS_TCL         = $(PROJECT_ROOT)/flow/dpm_chan/clock.tcl

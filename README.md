@@ -19,7 +19,7 @@ SIGNOFF PASS after its repair round (30 checks), ECO revision SIGNOFF PASS
 (31 checks), and every own check passes on the base and on the ECO revision.
 Its partition, top and repair-round files are identical to R015's and
 R017's. The figures below come from R019 unless the row names another run.
-The RTL is frozen at commit bc34d70 (tag rtl-freeze).
+The RTL is frozen at commit bc34d70.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|

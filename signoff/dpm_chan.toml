@@ -96,15 +96,17 @@ reason = "scan chains are stitched after global placement"
 # Partition checks on RTL
 # ------------------------------------------------------------------
 
-# The top bench with checks at the partition's ports, which the flat
-# netlists of gatesim do not hold
+# The top bench with checks inside the design, which the main bench may not
+# hold: the partition's outputs just after the core reset asserts, and its
+# clock gates closed through the workload's idle tail
 [[extra_bench]]
 top       = "dpm_tb"
 files     = ["rtl/dpm_apb.sv", "rtl/dpm_arb.sv", "rtl/dpm_bank.sv", "rtl/dpm_host.sv",
              "rtl/dpm_host_lane.sv", "rtl/dpm_host_order.sv", "rtl/dpm_host_out.sv",
              "rtl/dpm_mbist.sv", "rtl/dpm_regs.sv", "rtl/dpm_rst_sync.sv", "rtl/dpm_split.sv",
              "rtl/dpm_split_queue.sv", "rtl/dpm_sram.sv", "rtl/dpm_sync.sv", "rtl/dpm_track.sv",
-             "rtl/dpm_xbar.sv", "rtl/dpm.sv", "tb/dpm_tb.sv", "tb/sram_model.sv"]
+             "rtl/dpm_xbar.sv", "rtl/dpm.sv", "tb/dpm_tb.sv", "tb/sram_model.sv",
+             "tb/dpm_gate_monitor.sv"]
 timescale = "1ns/1ps"
 defines   = ["DPM_PARTITION_CHECKS"]
-plusargs  = ["+test=core_reset"]
+plusargs  = ["+test=core_reset", "+test=workload"]

@@ -987,6 +987,20 @@ module dpm_tb;
     end
   end
 
+  // The core reset clears these ports asynchronously, so they are judged a tenth
+  // of a period after rst_n falls. A port flop that lost its reset but loads 0 at
+  // the first edge would pass the check above.
+  always @(negedge rst_n) begin
+    #(clk_period_ns * 0.1);
+    if (!rst_n) begin
+      if (cmd_ready || cpl_valid) report_error("command port open just after the core reset asserted");
+      if (seq0_part_valid || seq1_part_valid) report_error("seq_part_valid high just after the core reset asserted");
+      if (ch0_rx_ready || ch1_rx_ready) report_error("rx_ready high just after the core reset asserted");
+      if (ch0_tx_valid || ch1_tx_valid) report_error("tx_valid high just after the core reset asserted");
+      if (host_rd_valid || host_wr_ready) report_error("host port open just after the core reset asserted");
+    end
+  end
+
   always @(posedge apb_pclk) begin
     core_reset_pclks = rst_n ? 0 : core_reset_pclks + 1;
     if (checks_on && !apb_presetn && apb_pready) report_error("apb_pready high in APB reset");
@@ -1236,6 +1250,7 @@ module dpm_tb;
   // ------------------------------------------------------------------
 
   logic load_active   = 1'b0;
+  logic idle_tail     = 1'b0;
   logic stall_allowed = 1'b0;
   int   level_peak [2] = '{0, 0};
   int   stall_seen [2] = '{0, 0};
@@ -1284,12 +1299,14 @@ module dpm_tb;
     // Idle tail: channels, host and APB quiet with the clocks running
     wait_cycles(20);
     idle_start_ns = $realtime;
+    idle_tail = 1'b1;
     repeat (1500) begin
       @(posedge clk);
       if (host_rd_valid || cpl_valid || ch0_tx_valid || ch1_tx_valid || seq0_part_valid || seq1_part_valid) begin
         report_error("output activity during the idle tail");
       end
     end
+    idle_tail = 1'b0;
     $display("FIGURE idle_start_ns %0.1f", idle_start_ns);
     $display("FIGURE idle_end_ns %0.1f", $realtime);
   endtask
@@ -1561,6 +1578,7 @@ module dpm_tb;
     int          stalled;
     int          first_ready [2];
     int          words_taken [2];
+    logic        staged;
     firmware_start(0);
     set_gaps(0, 0, 0, 0, 0, 0);
     void'(queue_command(1'b0, 6'd1, 48'd0, 3));
@@ -1694,6 +1712,37 @@ module dpm_tb;
     apb_write(REG_CTRL, 32'd1);
     void'(queue_command(1'b0, 6'd4, 48'd16, 1));
     void'(queue_command(1'b0, 6'd5, 48'd0, 1));
+    wait_idle(20000);
+    check_quiet();
+
+    // Core reset of one clk period just after both channels took a word, so that
+    // each inbound stage holds a word when it asserts. The word must reach neither
+    // the FIFO nor the buffer: the levels read 0 and the same sectors read back whole.
+    set_gaps(0, 0, 0, 0, 0, 0);
+    void'(queue_command(1'b0, 6'd6, 48'd2, 2));
+    void'(queue_command(1'b0, 6'd7, 48'd18, 2));
+    staged = 1'b0;
+    for (int waited = 0; waited < 4000 && !staged; waited++) begin
+      @(negedge clk);
+      staged = ch0_rx_valid && ch0_rx_ready && ch1_rx_valid && ch1_rx_ready && exec_word[0] > 0 && exec_word[1] > 0;
+    end
+    if (!staged) report_error("no cycle in which both channels took a word mid-sector");
+    @(posedge clk);
+    #(clk_period_ns * 0.3);
+    rst_n = 1'b0;
+    enable_expected = 1'b0;
+    flush_models();
+    @(posedge clk);
+    #(clk_period_ns * 0.3);
+    rst_n = 1'b1;
+    check_quiet();
+
+    apb_write(REG_RESET_STATUS, 32'd1);
+    program_band(0);
+    enable_expected = 1'b1;
+    apb_write(REG_CTRL, 32'd1);
+    void'(queue_command(1'b0, 6'd8, 48'd2, 2));
+    void'(queue_command(1'b0, 6'd9, 48'd18, 2));
     wait_idle(20000);
     check_quiet();
   endtask

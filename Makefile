@@ -8,8 +8,8 @@ SHELL := /bin/bash
 
 FLOW_HOME ?= /opt/orfs/flow
 THREADS   ?= 8
-# signoff run on the top and the ECO revision, while no flow runs beside it
-SIGNOFF_THREADS ?= 12
+# signoff run on the top, beside the ECO revision's build
+SIGNOFF_THREADS ?= 7
 ROOT      := $(CURDIR)
 
 # Each flow runs its stages one at a time, also under make -j
@@ -26,7 +26,7 @@ TOP_RESULT  = $(TOP_WORK)/results/sky130hd/dpm/base
 
 .PHONY: all test bench model-test early floorplan-check gated-check model platform \
         chan-place chan-cts chan-abstract chan-finish top-synth top-floorplan top-place place \
-        top-cts top-route top-finish top-closure closure-round channel-check chan-signoff top-signoff signoff \
+        top-cts top-route top-finish top-closure closure-round channel-check chan-signoff top-signoff signoff release triage triage-test \
         floorplan-check clean
 
 all: place
@@ -36,7 +36,7 @@ all: place
 # ------------------------------------------------------------------
 
 # The CI test command
-test: bench eco-bench arb-check model-test early floorplan-check gated-check
+test: bench eco-bench arb-check model-test early floorplan-check gated-check triage-test
 
 # Before routing, the top's checks read the flow's own results
 TOP_BASE = -D results=build/dpm/results/sky130hd/dpm/base
@@ -192,8 +192,9 @@ closure-round:
 # level's verdict other than SIGNOFF PASS is recorded and the run goes on,
 # so that every check reports. Each run writes its figures to
 # runs/signoff.csv, to be committed with the run's record.
-OWN_CHECKS = scan-sim reset-sim flat-timing flat-clock idle-power ir-total utilization gated-flat
+OWN_CHECKS = scan-sim reset-sim flat-timing flat-clock idle-power ir-total utilization gated-flat macros-final
 VERDICTS   = $(ROOT)/build/verdicts
+
 
 # A level's verdict is the last SIGNOFF line of its log in lower case (pass,
 # open, fail), or error where there is none. The command's exit status alone
@@ -213,28 +214,59 @@ top-signoff: top-closure chan-signoff
 	$(call verdict,dpm)
 	tail -3 $(VERDICTS)/dpm.log
 
-# The ECO revision's synthesis runs beside the top's sign-off; its round
-# beside the base's own checks; its checks that read only its database
-# beside its sign-off, and the rest after it.
+# The ECO revision is synthesised and built beside the top's sign-off,
+# from its own extraction of the repaired top. Then the base's own checks,
+# the proof of ECO A alone, the ECO revision's sign-off and its checks
+# that read only its database run side by side, and its other checks after.
 signoff:
 	rm -rf $(VERDICTS)
-	$(MAKE) --no-print-directory -j 3 chan-signoff top-signoff eco-synth-after-top VIEW_SOURCE=6_final
+	$(MAKE) --no-print-directory -j 3 chan-signoff top-signoff eco-round ECO_AFTER_TOP=1 VIEW_SOURCE=6_final
 	status=0; \
-	OWN_JOBS=3 flow/scripts/own_checks.sh $(OWN_CHECKS) > $(VERDICTS)/own_checks.log 2>&1 & checks=$$!; \
-	$(MAKE) --no-print-directory eco ECO_SYNTH_DONE=1 VIEW_SOURCE=6_final || status=1; \
-	wait $$checks || status=1; \
-	cat $(VERDICTS)/own_checks.log; \
-	$(MAKE) --no-print-directory eco-checks ECO_CHECKS="$(ECO_DB_CHECKS)" OWN_JOBS=3 \
-	  > $(VERDICTS)/eco_db_checks.log 2>&1 & checks=$$!; \
+	OWN_JOBS=2 flow/scripts/own_checks.sh $(OWN_CHECKS) > $(VERDICTS)/own_checks.log 2>&1 & checks=$$!; \
+	$(MAKE) --no-print-directory eco-a-signoff > $(VERDICTS)/eco_a_signoff.out 2>&1 & eco_a=$$!; \
+	$(MAKE) --no-print-directory eco-checks ECO_CHECKS="$(ECO_DB_CHECKS)" OWN_JOBS=2 \
+	  > $(VERDICTS)/eco_db_checks.log 2>&1 & eco_checks=$$!; \
 	$(MAKE) --no-print-directory eco-signoff ECO_BUILT=1 VIEW_SOURCE=6_final || status=1; \
 	wait $$checks || status=1; \
-	cat $(VERDICTS)/eco_db_checks.log; \
+	wait $$eco_a || status=1; \
+	wait $$eco_checks || status=1; \
+	cat $(VERDICTS)/own_checks.log $(VERDICTS)/eco_a_signoff.out $(VERDICTS)/eco_db_checks.log; \
 	$(MAKE) --no-print-directory eco-checks ECO_CHECKS="$(ECO_VIEW_CHECKS)" OWN_JOBS=3 || status=1; \
 	for level in dpm_chan dpm dpm_eco; do \
 	  echo "$$level: sign-off $$(cat $(VERDICTS)/$$level)"; \
 	  grep -qx pass $(VERDICTS)/$$level || status=1; \
 	done; \
+	echo "dpm_eco_a: sign-off $$(cat $(VERDICTS)/dpm_eco_a) (logic and goals only)"; \
+	grep -qx partial $(VERDICTS)/dpm_eco_a || status=1; \
 	exit $$status
+
+# make signoff, then each level under the release bars on that build: the
+# figures must equal those just recorded, nothing may be open, and extra
+# benches do not count. The three runs go side by side.
+release: signoff
+	for level in dpm_chan:4 dpm:6 dpm_eco:5; do \
+	  name=$${level%:*}; \
+	  signoff run signoff/$$name.toml --release -j $${level#*:} --out $(ROOT)/build/signoff/release_$$name \
+	    > $(VERDICTS)/release_$$name.log 2>&1 & \
+	done; \
+	wait; \
+	status=0; \
+	for name in dpm_chan dpm dpm_eco; do \
+	  $(call verdict,release_$$name); \
+	  echo "$$name: release $$(cat $(VERDICTS)/release_$$name)"; \
+	  grep -qx pass $(VERDICTS)/release_$$name || status=1; \
+	done; \
+	exit $$status
+
+# Near-critical paths of a sign-off run, for the run records
+# (NAME = dpm_chan, dpm, dpm_eco or dpm_before_closure)
+NAME ?= dpm
+
+triage:
+	python3 flow/scripts/triage_paths.py build/signoff/$(NAME)
+
+triage-test:
+	tests/triage_paths_fault.sh
 
 include tb/gate/gate.mk
 include flow/flat.mk

@@ -14,43 +14,77 @@ ECO_PATCHES  = eco/eco_a.patch eco/eco_b.patch eco/eco_bench.patch
 ECO_RESULT   = $(TOP_WORK)/results/sky130hd/dpm/eco
 ECO_RTL      = $(filter-out $(ECO_WORK)/rtl/dpm_chan%, $(sort $(wildcard $(ECO_WORK)/rtl/*.sv)))
 ECO_BASE_DIR = $(TOP_WORK)/results/sky130hd/dpm/closure
-ECO_SPEF_DIR ?= $(ROOT)/build/signoff/dpm/parasitics
 
-.PHONY: eco-sources eco-synth eco-synth-after-top eco-round eco eco-signoff eco-checks eco-bench arb-check
+# ECO A alone: its sources, synthesis and routed database (flow variant
+# eco_a), from which ECO B starts
+ECO_A_WORK   = $(ROOT)/build/eco_a
+ECO_A_RESULT = $(TOP_WORK)/results/sky130hd/dpm/eco_a
+ECO_A_RTL    = $(filter-out $(ECO_A_WORK)/rtl/dpm_chan%, $(sort $(wildcard $(ECO_A_WORK)/rtl/*.sv)))
+
+.PHONY: eco-sources eco-synth eco-base-spef eco-round eco-round-a eco-round-b eco-step eco eco-a-signoff eco-signoff eco-checks eco-bench arb-check
 
 eco-sources:
-	rm -rf $(ECO_WORK)/rtl $(ECO_WORK)/tb
-	mkdir -p $(ECO_WORK)
+	rm -rf $(ECO_WORK)/rtl $(ECO_WORK)/tb $(ECO_A_WORK)/rtl $(ECO_A_WORK)/tb
+	mkdir -p $(ECO_WORK) $(ECO_A_WORK)
 	cp -r rtl tb $(ECO_WORK)/
+	cp -r rtl tb $(ECO_A_WORK)/
 	for patch in $(ECO_PATCHES); do \
 	  patch -s -p1 -d $(ECO_WORK) < $$patch || exit 1; \
 	done
+	patch -s -p1 -d $(ECO_A_WORK) < eco/eco_a.patch
 	python3 flow/scripts/eco_design.py design.json $(ECO_WORK) > $(ECO_WORK)/design.json
+	python3 flow/scripts/eco_design.py design.json $(ECO_A_WORK) > $(ECO_A_WORK)/design.json
 
 # The changed RTL, synthesised as the base was; equivalence compares the
-# ECO database with this netlist
-eco-synth: eco-sources
+# ECO database with this netlist. ECO A's RTL alone is synthesised too, for
+# the proof of the database after ECO A.
+eco-synth: eco-sources $(if $(ECO_AFTER_TOP),top-synth)
 	$(TOP_FLOW) FLOW_VARIANT=eco VERILOG_FILES="$(ECO_RTL)" synth
+	$(TOP_FLOW) FLOW_VARIANT=eco_a VERILOG_FILES="$(ECO_A_RTL)" synth
 
-# The synthesis once the top is routed and repaired, beside its sign-off
-# (make signoff); the round then runs with ECO_SYNTH_DONE=1
-eco-synth-after-top: top-closure
-	$(MAKE) --no-print-directory eco-synth
+# Each round starts from its start's extraction at both corners, made
+# here with the PDK's RC rules, so that the ECO does not wait for the
+# top's sign-off. With ECO_AFTER_TOP=1 (make signoff) the rounds follow the
+# top's repair round, beside its sign-off.
+eco-base-spef: $(if $(ECO_AFTER_TOP),top-closure)
+	ODB=$(ECO_BASE_DIR)/6_final.odb OUT=$(ECO_BASE_DIR)/parasitics \
+	  openroad -no_init -exit -threads $(THREADS) flow/scripts/extract_corners.tcl > $(ECO_BASE_DIR)/extract_corners.log 2>&1 \
+	  || { tail -20 $(ECO_BASE_DIR)/extract_corners.log; exit 1; }
 
-# ECO A, then ECO B, on a copy of the signed-off top's database
-eco-round: $(if $(ECO_SYNTH_DONE),,eco-synth)
-	cp $(ECO_BASE_DIR)/6_final.odb $(ECO_RESULT)/6_0_routed.odb
-	cp $(ECO_BASE_DIR)/6_final.sdc $(ECO_RESULT)/6_0_routed.sdc
-	rm -f $(ECO_RESULT)/no_access_pins.txt
+# ECO A on a copy of the signed-off top's database, then ECO B on ECO A's
+# routed result. Round A extracts its result at both corners, for round B's
+# timing.
+eco-round: eco-round-a eco-round-b
+
+eco-round-a: eco-synth eco-base-spef
+	$(MAKE) --no-print-directory eco-step ECO_VARIANT=eco_a ECO_FROM=$(ECO_BASE_DIR) \
+	  ECO_SCRIPTS=$(ROOT)/eco/eco_a.tcl ECO_SPEF_DIR=$(ECO_BASE_DIR)/parasitics
+	ODB=$(ECO_A_RESULT)/6_final.odb OUT=$(ECO_A_RESULT)/parasitics \
+	  openroad -no_init -exit -threads $(THREADS) flow/scripts/extract_corners.tcl > $(ECO_A_RESULT)/extract_corners.log 2>&1 \
+	  || { tail -20 $(ECO_A_RESULT)/extract_corners.log; exit 1; }
+
+eco-round-b: eco-round-a
+	$(MAKE) --no-print-directory eco-step ECO_VARIANT=eco ECO_FROM=$(ECO_A_RESULT) \
+	  ECO_SCRIPTS=$(ROOT)/eco/eco_b.tcl ECO_SPEF_DIR=$(ECO_A_RESULT)/parasitics
+
+# One round. It runs again, up to four times, while each run finds a new
+# pin without access (route_retry.tcl).
+ECO_STEP_RESULT = $(TOP_WORK)/results/sky130hd/dpm/$(ECO_VARIANT)
+
+eco-step:
+	mkdir -p $(ECO_STEP_RESULT)
+	cp $(ECO_FROM)/6_final.odb $(ECO_STEP_RESULT)/6_0_routed.odb
+	cp $(ECO_FROM)/6_final.sdc $(ECO_STEP_RESULT)/6_0_routed.sdc
+	rm -f $(ECO_STEP_RESULT)/no_access_pins.txt
 	for attempt in 1 2 3 4; do \
-	  if $(TOP_FLOW) FLOW_VARIANT=eco RUN_SCRIPT=$(ROOT)/flow/scripts/eco_round.tcl \
-	       ECO_SCRIPTS="$(ROOT)/eco/eco_a.tcl $(ROOT)/eco/eco_b.tcl" ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
+	  if $(TOP_FLOW) FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(ROOT)/flow/scripts/eco_round.tcl \
+	       ECO_SCRIPTS="$(ECO_SCRIPTS)" ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
 	       RUN_LOG_NAME_STEM=6_0_eco run; then break; fi; \
-	  pins=$$(cat $(ECO_RESULT)/no_access_pins.txt 2>/dev/null | wc -l); \
+	  pins=$$(cat $(ECO_STEP_RESULT)/no_access_pins.txt 2>/dev/null | wc -l); \
 	  if [ $$pins -lt $$attempt ] || [ $$attempt = 4 ]; then exit 1; fi; \
 	done
-	cp $(ECO_RESULT)/6_1_fill.sdc $(ECO_RESULT)/6_final.sdc
-	$(TOP_FLOW) FLOW_VARIANT=eco do-6_report do-gds
+	cp $(ECO_STEP_RESULT)/6_1_fill.sdc $(ECO_STEP_RESULT)/6_final.sdc
+	$(TOP_FLOW) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
 eco: eco-round
 
@@ -64,11 +98,25 @@ arb-check: eco-sources
 	tests/eco/run_arb_fault.sh
 
 # With ECO_BUILT=1 (make signoff) it judges the revision already built
+ECO_SIGNOFF_THREADS ?= 8
+
 eco-signoff: $(if $(ECO_BUILT),,eco)
 	mkdir -p $(VERDICTS)
-	signoff run signoff/dpm_eco.toml -j $(SIGNOFF_THREADS) --record > $(VERDICTS)/dpm_eco.log 2>&1 || true
+	signoff run signoff/dpm_eco.toml -j $(ECO_SIGNOFF_THREADS) --record > $(VERDICTS)/dpm_eco.log 2>&1 || true
 	$(call verdict,dpm_eco)
 	tail -3 $(VERDICTS)/dpm_eco.log
+
+# ECO A alone: the proof of its database against ECO A's RTL, the frozen
+# items against the base, and its bounds. The verdict is SIGNOFF PARTIAL
+# when every check that ran passed.
+ECO_A_THREADS ?= 3
+
+eco-a-signoff:
+	mkdir -p $(VERDICTS)
+	signoff run signoff/dpm_eco_a.toml --only logic,goals -j $(ECO_A_THREADS) --record \
+	  --out $(ROOT)/build/signoff/dpm_eco_a > $(VERDICTS)/dpm_eco_a.log 2>&1 || true
+	$(call verdict,dpm_eco_a)
+	tail -3 $(VERDICTS)/dpm_eco_a.log
 
 # The project's own checks on the ECO revision, with their rows in
 # signoff/pending under eco-. Those in ECO_DB_CHECKS read only the ECO
@@ -76,7 +124,7 @@ eco-signoff: $(if $(ECO_BUILT),,eco)
 # ECO revision's sign-off; those in ECO_VIEW_CHECKS read its report,
 # netlist and extraction, and arb-check copies the ECO sources again,
 # which that sign-off reads.
-ECO_DB_CHECKS   = scan-sim reset-sim idle-power utilization gated-flat
+ECO_DB_CHECKS   = scan-sim reset-sim idle-power utilization gated-flat macros-final
 ECO_VIEW_CHECKS = flat-timing flat-clock ir-total arb-check
 ECO_CHECKS     ?= $(ECO_DB_CHECKS) $(ECO_VIEW_CHECKS)
 

@@ -26,7 +26,7 @@ CHAN_FINAL_SPEF  ?= $(TARGET_CHAN_DIR)/6_final.spef
 CHAN_FLOORPLAN   ?= $(TARGET_CHAN_DIR)/2_floorplan.odb
 CHAN_REPORT      ?= $(TARGETS_ROOT)/build/signoff/dpm_chan/report.json
 
-.PHONY: idle-power ir-total utilization gated-flat
+.PHONY: idle-power ir-total utilization gated-flat macros-final
 
 # ------------------------------------------------------------------
 # Checks, each followed by its fault test
@@ -48,3 +48,10 @@ utilization:
 gated-flat:
 	openroad -python -no_init -exit $(TARGETS_ROOT)/flow/scripts/gated_share.py $(TOP_FINAL_ODB) 90 $(CHAN_FINAL_ODB)
 	FLOW_HOME=$(FLOW_HOME) $(TARGETS_ROOT)/tests/gated_flat_fault.sh $(TOP_FINAL_ODB)
+
+# Floorplan items on the final database: macro places and orientations,
+# keep-outs and pins, as at placement
+macros-final:
+	openroad -python -no_init -exit $(TARGETS_ROOT)/flow/scripts/check_floorplan.py $(dir $(TOP_FLOORPLAN)) \
+	  $(TARGETS_ROOT)/flow/dpm/pin_order.cfg $(TARGETS_ROOT)/signoff/pending $(CHAN_FLOORPLAN) $(TOP_FINAL_ODB)
+	$(TARGETS_ROOT)/tests/macros_final_fault.sh $(dir $(TOP_FLOORPLAN)) $(CHAN_FLOORPLAN) $(TOP_FINAL_ODB)

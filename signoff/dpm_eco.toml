@@ -20,14 +20,17 @@ gds   = "$results/6_final.gds"
 # ECO bounds
 # ------------------------------------------------------------------
 
-# ECO A then ECO B on the signed-off base; macros, ports, pins and the
-# outline stay as they are
+# ECO B on the database after ECO A (dpm_eco_a.toml judges ECO A on the
+# base); macros, ports, pins, the outline and the clock tree stay as they are
 [frozen]
-start  = "build/dpm/results/sky130hd/dpm/closure/6_final.odb"
-keep   = ["ports", "pins", "pin_order", "outline"]
-reason = "ECO A and ECO B change the top's logic on the routed base"
+start  = "build/dpm/results/sky130hd/dpm/eco_a/6_final.odb"
+keep   = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+except = ["u_apb.bridge_wdata[16]$_DFFE_PP_", "u_apb.bridge_wdata[17]$_DFFE_PP_",
+          "u_regs.overrun[0]$_DFF_PN0_", "u_regs.overrun[1]$_DFF_PN0_",
+          "u_regs.bridge_rdata[16]$_SDFFCE_PN0P_", "u_regs.bridge_rdata[17]$_SDFFCE_PN0P_"]
+reason = "ECO B changes the register block's logic on the routed database after ECO A; its write data, overrun and read data flops for bits 17:16 are the clock tree's only new sinks, each on the leaf of its reference flop"
 
-# At most 150 cells added, and at most 1% of the base's placed cells moved
+# At most 150 cells added, and at most 1% of the start's placed cells moved
 [[goal]]
 figure = "cells_added"
 max    = 150

@@ -3,8 +3,10 @@
 # Holds the placed top to its floorplan targets
 # ------------------------------------------------------------------
 #
-# openroad -python -no_init -exit check_floorplan.py RESULTS_DIR PIN_ORDER PENDING
+# openroad -python -no_init -exit check_floorplan.py RESULTS_DIR PIN_ORDER PENDING [PARTITION_FLOORPLAN [PLACED]]
 # RESULTS_DIR holds 2_1_floorplan.odb and 3_3_place_gp.odb of the top.
+# PLACED, where given, is judged in place of 3_3_place_gp.odb (a routed
+# top, to show that macros, keep-outs and pins held to the end).
 # Misses listed in PENDING under a key floorplan_<item> are reported as open.
 
 import re
@@ -191,7 +193,9 @@ def open_items(pending_path):
 def main():
     results_dir, pin_order, pending = sys.argv[1], sys.argv[2], sys.argv[3]
     check_outline(f"{results_dir}/2_1_floorplan.odb")
-    _, block = load(f"{results_dir}/3_3_place_gp.odb")
+    placed = sys.argv[5] if len(sys.argv) > 5 else f"{results_dir}/3_3_place_gp.odb"
+    print(f"placed top: {placed}")
+    _, block = load(placed)
     check_macros(block)
     check_keepouts(block)
     check_pins(block, pin_order)

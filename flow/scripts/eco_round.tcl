@@ -225,8 +225,13 @@ proc fan_in {net depth} {
 # Parasitics and start
 # ------------------------------------------------------------------
 
+# A round that is given parasitics must find them: without, every net
+# would be timed from placement, which reads far too optimistic
 set spef_read 0
-if {[info exists ::env(ECO_SPEF_DIR)] && [file isdirectory $::env(ECO_SPEF_DIR)]} {
+if {[env_var_exists_and_non_empty ECO_SPEF_DIR]} {
+  if {![file isdirectory $::env(ECO_SPEF_DIR)]} {
+    error "eco: no parasitics in $::env(ECO_SPEF_DIR)"
+  }
   foreach {corner file} {slow ss_100C_1v60.spef fast ff_n40C_1v95.spef} {
     read_spef -corner $corner [file join $::env(ECO_SPEF_DIR) $file]
   }
@@ -573,11 +578,12 @@ read_spef -corner slow $::env(RESULTS_DIR)/6_0_eco_slow.spef
 report_worst_slack -max -digits 3
 report_checks -path_delay max -through $eco_pins -digits 3
 
-set routed_resized [upsize_paths 0.15 $eco_pins]
-if {[dict size $routed_resized] > 0} {
-  global_route -start_incremental
-  legalise $routed_resized
-  dict for {name inst} $routed_resized {
+# Cells placed or resized on the routed top: legalised, and their signal
+# nets routed again, inside an incremental global route that the caller
+# has started
+proc reroute {insts route_args} {
+  legalise $insts
+  dict for {name inst} $insts {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
@@ -587,6 +593,12 @@ if {[dict size $routed_resized] > 0} {
   }
   global_route -end_incremental
   route_or_stop $route_args
+}
+
+set routed_resized [upsize_paths 0.15 $eco_pins]
+if {[dict size $routed_resized] > 0} {
+  global_route -start_incremental
+  reroute $routed_resized $route_args
   set resized [dict merge $resized $routed_resized]
 }
 
@@ -641,17 +653,7 @@ if {[check_antennas -report_file $report]} {
       dict set buffers [$inst getName] $inst
     }
   }
-  legalise $buffers
-  dict for {name inst} $buffers {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  }
-  global_route -end_incremental
-  route_or_stop $route_args
+  reroute $buffers $route_args
   for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
     repair_antennas
     route_or_stop $route_args

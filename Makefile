@@ -236,7 +236,7 @@ signoff:
 	  echo "$$level: sign-off $$(cat $(VERDICTS)/$$level)"; \
 	  grep -qx pass $(VERDICTS)/$$level || status=1; \
 	done; \
-	echo "dpm_eco_a: sign-off $$(cat $(VERDICTS)/dpm_eco_a) (logic and goals only)"; \
+	echo "dpm_eco_a: sign-off $$(cat $(VERDICTS)/dpm_eco_a) (logic, placement, bench and goals only)"; \
 	grep -qx partial $(VERDICTS)/dpm_eco_a || status=1; \
 	exit $$status
 
@@ -272,6 +272,7 @@ include tb/gate/gate.mk
 include flow/flat.mk
 include flow/targets.mk
 include flow/eco.mk
+include flow/handoff.mk
 
 # Tracks used in the channels between banks, from a global route of the top
 # (outside CI, which stops at global placement)

@@ -107,13 +107,13 @@ eco-signoff: $(if $(ECO_BUILT),,eco)
 	tail -3 $(VERDICTS)/dpm_eco.log
 
 # ECO A alone: the proof of its database against ECO A's RTL, the frozen
-# items against the base, and its bounds. The verdict is SIGNOFF PARTIAL
+# items against the base, its placement and bench, and its bounds. The verdict is SIGNOFF PARTIAL
 # when every check that ran passed.
 ECO_A_THREADS ?= 3
 
 eco-a-signoff:
 	mkdir -p $(VERDICTS)
-	signoff run signoff/dpm_eco_a.toml --only logic,goals -j $(ECO_A_THREADS) --record \
+	signoff run signoff/dpm_eco_a.toml --only logic,placement,bench,goals -j $(ECO_A_THREADS) --record \
 	  --out $(ROOT)/build/signoff/dpm_eco_a > $(VERDICTS)/dpm_eco_a.log 2>&1 || true
 	$(call verdict,dpm_eco_a)
 	tail -3 $(VERDICTS)/dpm_eco_a.log

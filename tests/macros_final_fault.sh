@@ -36,7 +36,7 @@ openroad -python -no_init -exit flow/scripts/check_floorplan.py "$floorplan_dir"
   signoff/pending "$partition" "$work/turned.odb" > "$work/check.log" 2>&1
 status=$?
 
-if [ $status -ne 0 ] && grep -q "^FAIL  macro .*g_bank.0" "$work/check.log"; then
+if [ $status -ne 0 ] && grep -q "^FAIL  macro .*g_bank[^ ]*0[^ ]*u_bank" "$work/check.log"; then
   echo "macros_final_fault: PASS (the turned bank was caught)"
   exit 0
 fi

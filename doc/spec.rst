@@ -605,9 +605,10 @@ following table gives the assignment and the lengths in the base layout.
 =======  ===================  =====  ======================
 Chains   Flops                Clock  Length (flops)
 =======  ===================  =====  ======================
-0, 1     u_chan0              clk    822 each
-2, 3     u_chan1              clk    822 each
-4 to 14  Top level            clk    382 each
+0, 1     u_chan0              clk    820, 824
+2, 3     u_chan1              clk    820, 824
+4        Top level            clk    362
+5 to 14  Top level            clk    384 each
 15       dpm_apb              pclk   62
 =======  ===================  =====  ======================
 

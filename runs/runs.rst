@@ -52,6 +52,10 @@ R018  dpm_eco (on R017's top)     GDS, SIGNOFF PASS     +0.10     0          +0.
 R019  dpm_chan                    GDS, SIGNOFF PASS     +0.22     0          +0.17      0         0      97,510
 R019  dpm (repair round)          GDS, SIGNOFF PASS     +0.10     0          +0.14      0         0      312,905
 R019  dpm_eco                     GDS, SIGNOFF PASS     +0.10     0          +0.14      --        0      314,387
+R020  dpm_chan                    GDS, SIGNOFF PASS     +0.22     0          +0.17      0         0      97,510
+R020  dpm (repair round)          GDS, SIGNOFF PASS     +0.13     0          +0.15      0         0      313,018
+R020  dpm_eco_a (ECO A alone)     GDS, partial check    --        --         --         --        --     314,072
+R020  dpm_eco                     GDS, electrical fail  +0.12     0          +0.15      --        0      314,528
 ====  ==========================  ====================  ========  =========  =========  ========  =====  ===========
 
 A dash means the stage that gives the figure was not reached. R004's partition
@@ -79,7 +83,9 @@ same build. Its flow row is sign-off's slack check of the flow's top, and its
 other rows have sign-off's figures. R016 is the ECO revision on R014's
 signed-off top, with sign-off's figures. R019 is the first ``make signoff``
 that ran to its end with the ECO revision, and all its rows have sign-off's
-figures. R006 and R007 were stopped after the third routing pass, too early
+figures. R020 rebuilt the top with supply pins at the strap ends and made
+ECO A and ECO B as rounds of their own, stage by stage in one build; ECO A's
+row is its check of logic, placement, bench and goals only. R006 and R007 were stopped after the third routing pass, too early
 (R006 says why). R003's partition
 figures after its tree are the flow's report from before its post-tree repair
 (the repair did not exist yet); R003 explains them.
@@ -93,3 +99,67 @@ registers reset for the four-state check, and the sequencer's part offer. From
 then on an RTL change needs a reason from a report, a review or a failing test,
 written in its commit and here. Coverage at the freeze: 99.5% of lines and 99.1%
 of branches, which CI checks from now on.
+
+Top-level burn-down
+-------------------
+
+Global routing of the top had no overflow in any build (15.2% of the tracks in use in R010, 14.84% in
+R015), so its closure was one of timing and antennas. The following table gives each decisive result.
+
+===============  ===========  ===========  ===========  ===========  ===========  ============  ===========
+Run              WNS (ns)     TNS (ns)     Hold (ns)    Overflow     DRC          Antenna nets  Area (um2)
+===============  ===========  ===========  ===========  ===========  ===========  ============  ===========
+R010 flow        -2.09        -6.79        +0.14        0            0            0             290,385
+R012 flow        +0.11        0            +0.14        0            0            3             310,870
+R012 round (v4)  +0.16        0            +0.12        --           --           3             --
+R013 flow        -0.06        -0.12        +0.11        0            0            6             313,307
+R013 round       -0.21        -0.64        --           --           --           4             --
+R014 flow        -0.18        -0.34        +0.12        0            0            0             314,060
+R014 round       +0.11        0            +0.15        0            0            0             314,328
+R015 flow        -0.14        -0.26        +0.12        0            --           0             --
+R015 round       +0.10        0            +0.14        0            0            0             312,905
+R016 ECO         -0.81        -1.66        +0.15        --           0            0             315,739
+R018 ECO         +0.10        0            +0.14        --           0            0             314,387
+R019 round       +0.10        0            +0.14        0            0            --            312,905
+R019 ECO         +0.10        0            +0.14        --           0            --            314,387
+R020 round       +0.13        0            +0.15        0            0            0             313,018
+R020 ECO         +0.12        0            +0.15        --           0            0             314,528
+===============  ===========  ===========  ===========  ===========  ===========  ============  ===========
+
+Setup and TNS (func mode, ss_100C_1v60), hold (ff_n40C_1v95), DRC markers and area (cells of the top
+level alone) are sign-off's figures, rounded as in the table of Runs. The R012 and R013 round rows come
+from partial sign-off runs with open trunk nets, and the R015 flow row from sign-off's slack check alone.
+Overflow is the flow's global-routing report. Antenna nets are sign-off's count, except for the R015 flow
+top, where the flow's diode round gives it. The records give no overflow for the R012 and R013 rounds or
+the ECO revisions, no DRC count or area for those rounds and the R015 flow top, no hold for the R013
+round, and no antenna count for R019, although its sign-off passed the antenna check on the base and the
+ECO revision. R020's antenna figures are sign-off's passing antenna check. R017 has no row, since its databases are identical to those of R015.
+
+The steps were as follows:
+
+- R010 missed setup on scan ports only, because the flow mode gave the test ports 0 ns where the
+  specification gives 10 ns in func mode, and the flow mode now keeps 10 ns on scan_in and scan_out.
+- R012 met setup once the scan budgets were derived again, port buffers moved beside their pins and
+  clock leaves were cut to 250 um, but one APB clock leaf, scan_out[11] slew and antennas still failed.
+- The R012 closure round (v4) took the trunk's double-width rule off and put repeaters on slow output
+  ports, which passed slack but left clock_gate_feed_en_net open and kept the round out of make signoff.
+- R013 added a leaf slew guard and a second antenna repair after global routing, which cleared the
+  clock slew, but nets into u_chan1 pins stayed over the antenna ratio and three scan_out paths missed.
+- The R013 round shortened the port paths with repeaters, but two trunk nets that carried diodes came
+  out open and moved the clock reference of the port budgets, costing 0.16 ns of required time.
+- R014 stitched the chains after pin placement, stated pin antenna areas in the partition abstract and
+  gave the partition's scan_in a 0.1 ns minimum delay, leaving one miss into host lane 1's clock gate.
+- The R014 round routed the trunk's 37 nets again whole and upsized each logic cell under the margin on
+  sign-off's parasitics, which gave the first SIGNOFF PASS of the top.
+- R015 raised the partition's status input budget from 6.3 to 6.6 ns against the flat miss into channel 1's
+  ring clock gate, and the flow's top missed again at host lane 0's clock gate.
+- The R015 round stopped on a pin without access (DRT-1231) and passed on a second run with that net rerouted.
+- The R016 ECO revision on R014's top put ECO A's hold (three stages, twelve compare loads) on the path
+  from host lane 1's bank register, and ECO B's decode broke the slew and capacitance limits.
+- The R018 ECO revision on R017's base resized cells on the ECO's paths before routing and after extraction.
+- R019 ran make signoff to its end as one command and rebuilt the base with files identical to R017's.
+- The R019 ECO revision, built inside the same command, gave the figures of R018.
+- R020 fed the supply only at the met5 strap ends, which changed the routed top, and its
+  repair round ended 37 ps better than R019's.
+- The R020 ECO revision, made as two rounds, passed timing but failed the slew and capacitance limits
+  on two long nets of ECO A.

@@ -12,19 +12,19 @@ dpm,bench_load_start_ns,15914.1
 dpm,bench_selftest_boundary_offset,5
 dpm,bench_selftest_cycles,7174
 dpm,bench_track_depth,16
-dpm,cell_area_um2,312905
+dpm,cell_area_um2,313018
 dpm,core_area_um2,6.12551e+06
 dpm,die_area_um2,6.23657e+06
 dpm,excepted_endpoints,192
 dpm,exceptions,10
-dpm,hold_slack_ns,0.137258
+dpm,hold_slack_ns,0.145523
 dpm,max_delays_ns,30
 dpm,period_ns,13.333
-dpm,power_mw,97.7357
-dpm,setup_slack_ns,0.095642
+dpm,power_mw,97.736
+dpm,setup_slack_ns,0.132545
 dpm,synth_cells,22861
 dpm,timed_endpoints,27354
-dpm,wire_length_um,2.80937e+06
+dpm,wire_length_um,2.8097e+06
 dpm_chan,bench_apb_access_ns,275
 dpm_chan,bench_ch0_inbound_peak,1
 dpm_chan,bench_ch1_inbound_peak,1
@@ -63,17 +63,35 @@ dpm_eco,bench_load_start_ns,15914.1
 dpm_eco,bench_selftest_boundary_offset,4
 dpm_eco,bench_selftest_cycles,7174
 dpm_eco,bench_track_depth,16
-dpm_eco,cell_area_um2,314387
+dpm_eco,cell_area_um2,314528
 dpm_eco,core_area_um2,6.12551e+06
 dpm_eco,die_area_um2,6.23657e+06
 dpm_eco,excepted_endpoints,216
 dpm_eco,exceptions,10
-dpm_eco,hold_slack_ns,0.13883
+dpm_eco,hold_slack_ns,0.149261
 dpm_eco,max_delays_ns,30
-dpm_eco,moved_share,0.0404896
+dpm_eco,moved_share,0
 dpm_eco,period_ns,13.333
-dpm_eco,power_mw,97.815
-dpm_eco,setup_slack_ns,0.098088
+dpm_eco,power_mw,97.8258
+dpm_eco,setup_slack_ns,0.124219
 dpm_eco,synth_cells,22950
 dpm_eco,timed_endpoints,27426
-dpm_eco,wire_length_um,2.83166e+06
+dpm_eco,wire_length_um,2.83197e+06
+dpm_eco_a,bench_apb_access_ns,275
+dpm_eco_a,bench_ch0_inbound_peak,1
+dpm_eco_a,bench_ch1_inbound_peak,1
+dpm_eco_a,bench_cycles,11005
+dpm_eco_a,bench_formatter_stall_cycles,0
+dpm_eco_a,bench_host_rate,0.9989
+dpm_eco_a,bench_idle_end_ns,146747
+dpm_eco_a,bench_idle_start_ns,126746
+dpm_eco_a,bench_load_end_ns,125253
+dpm_eco_a,bench_load_start_ns,15914.1
+dpm_eco_a,bench_selftest_boundary_offset,5
+dpm_eco_a,bench_selftest_cycles,7174
+dpm_eco_a,bench_track_depth,16
+dpm_eco_a,cell_area_um2,314072
+dpm_eco_a,core_area_um2,6.12551e+06
+dpm_eco_a,die_area_um2,6.23657e+06
+dpm_eco_a,moved_share,0.0404984
+dpm_eco_a,synth_cells,22856

@@ -9,51 +9,81 @@ buffer, checks and generates a CRC-32 per sector, and returns completions in
 submission order. The channel port is hardened once as the partition `dpm_chan` and
 placed twice; everything else is the top level `dpm`.
 
-![ECO revision of the top, routed, run R019](runs/images/r019_eco_final.png)
+<img src="runs/images/r020_base_small.png" alt="Base revision of the top, routed, run R020" width="480">
 
 ## Status
 
-Signed off. Run R019 ran `make signoff` to its end from a clean clone of
-commit 402e59d in 2 hours 9 minutes: partition SIGNOFF PASS (27 checks), top
-SIGNOFF PASS after its repair round (30 checks), ECO revision SIGNOFF PASS
-(31 checks), and every own check passes on the base and on the ECO revision.
-Its partition, top and repair-round files are identical to R015's and
-R017's. The figures below come from R019 unless the row names another run.
-The RTL is frozen at commit bc34d70.
+Release 1.0 is not signed off. The sign-off command passes the partition and
+the base revision of the top, both also under the release bars, and the proof
+and bounds of ECO A alone; the ECO revision fails one check (electrical, see
+below). `make release` has not yet run from a clean clone. The figures below
+come from run R020, which built both levels and both ECO rounds stage by stage
+in one build from the design sources of commit 67f5827 (no file that the flow
+or sign-off reads has changed since, other than the sign-off configuration of
+ECO A and the final floorplan check). The RTL is frozen at commit bc34d70.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Sustained host rate, dual read | at least 0.95 beat per cycle | 0.9989 | bench run test=workload |
-| Mid-sector formatter stalls | none | 0 | bench run test=workload |
-| Size | about 36,000 cells (estimate) | 38,089 cells at all levels (synthesis: top 22,861 and 2 x 8,518) | sign-off size check, R019 |
-| Starting utilization | 44% | 44.04% | utilization.py, R019 floorplan |
-| Core aspect | about 1.5:1 | 1.54 (3072.3 x 1993.8 um) | sign-off figures, R019 |
-| Flops behind clock gates | at least 90% | 99.7% flat (7,533 of 7,552); 100% in the partition | gated_share.py, R019 final databases |
-| Setup at ss_100C_1v60, 13.333 ns, OCV | met | partition +0.221 ns; top +0.096 ns after the repair round (-0.142 ns before it); flat +0.070 ns | sign-off and flat_timing.tcl, R019 |
-| Hold at ss and ff | met | partition +0.169 ns; top +0.137 ns; flat +0.142 ns at ff_n40C_1v95 | sign-off and flat_timing.tcl, R019 |
-| Clock insertion delay, flat | at most 3.5 ns | 2.995 ns (apb_pclk 2.214 ns; SRAM clock pins within 0.080 ns of their bank registers) | flat_clock.tcl, R019 |
-| Routing congestion | no overflow, channels at most 60% | 0 overflow at 14.84% of the tracks | global route, R015 (R019 routed the same top) |
-| Idle power over full-load power | at most 15% | 1.99% (0.874 mW idle, 43.97 mW at full load, standard cells at tt_025C_1v80) | idle_power.py, R019 |
-| Static IR drop per rail, both levels added | 2.5% (1.75% top, 0.75% partition) | VDD 0.046%, VSS 0.051% (top 0.037% and 0.040%, partition 0.008% and 0.012%), with every met5 strap of the top taken as a supply pin | ir_total.py, R019 |
-| DRC, LVS, antennas | clean | partition clean; top DRC clean (0 markers; density not checked), LVS clean with the partition judged by its own run, 0 antenna nets | R019 sign-off |
-| Scan shift, every chain | all chains shift | 16 of 16 flat, 2 of 2 in the partition, 16 of 16 at the top | scan-sim, R019 |
-| Control outputs after reset (four-state) | none unknown | 20 of 20 known | reset-sim, R019 |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | R019 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, after the repair round | R019 |
-| ECO revision: cells added, cells moved | at most 150, at most 1% | 72 added, 2 removed, 31 resized, 0.04% moved | sign-off frozen check, R019 |
-| ECO revision sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, setup +0.098 ns, hold +0.139 ns; own checks pass (flat setup +0.074 ns, clk insertion 3.000 ns, idle 2.00%) | R019 |
+| Sustained host rate, dual read | at least 0.95 beat per cycle | 0.9989 | bench run test=workload, R020 |
+| Mid-sector formatter stalls | none | 0 | bench run test=workload, R020 |
+| Size | about 36,000 cells (estimate) | 22,861 at the top and 8,518 in each partition copy at synthesis, 39,897 in all | sign-off size check, R020 |
+| Outline | die at most 6,240,000 um2 | 6,236,570 um2 (3092.8 x 2016.5 um); core 3072.3 x 1993.8 um, aspect 1.54 | sign-off figures, R020 |
+| Starting utilization | 44% | 44.04% | utilization.py, R020 |
+| Flops behind clock gates | at least 90% | 99.7% flat (7,533 of 7,552); 100% in the partition | gated_share.py, R020 |
+| Setup at ss_100C_1v60, 13.333 ns, OCV | met | partition +0.221 ns; top +0.133 ns after the repair round; flat +0.108 ns | sign-off and flat_timing.tcl, R020 |
+| Hold at ss and ff | met | partition +0.169 ns; top +0.146 ns; flat +0.150 ns at ff_n40C_1v95 | sign-off and flat_timing.tcl, R020 |
+| Clock insertion delay, flat | at most 3.5 ns | 2.993 ns at ss (apb_pclk 2.214 ns), 1.112 ns at ff | flat_clock.tcl, R020 |
+| Routing congestion | no overflow, channels at most 60% | 0 overflow at 14.84% of the tracks | global route, R020 |
+| Idle power over full-load power | at most 15% | 1.99% | idle_power.py, R020 |
+| Static IR drop per rail, both levels added | 2.5% (1.75% top, 0.75% partition) | VDD 0.221%, VSS 0.235% (top 0.213% and 0.224%, partition 0.008% and 0.012%), fed only at the met5 strap ends on the west and east edges | sign-off ir and ir_total.py, R020 |
+| DRC, LVS, antennas | clean | partition and base top clean (density not checked) | sign-off, R020 |
+| Scan shift, every chain | all chains shift | 16 of 16 flat, 2 of 2 partition, 16 of 16 top | scan-sim, R020 |
+| Control outputs after reset (four-state) | none unknown | 20 of 20 known | reset-sim, R020 |
+| Macros, partitions, pins on the final top | as placed | held on base and ECO revision | macros-final, R020 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks; under --release 28 | R020 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, after the repair round | R020 |
+| ECO A alone on the base | at most 150 cells added, 1% moved, equivalent to its RTL, clock tree frozen | 50 added, 0 removed, 32 resized, 13 moved (0.040%); equivalent to the RTL with ECO A's patch; clock tree unchanged but its 6 new flops | dpm_eco_a (logic, placement, bench, goals), R020 |
+| ECO B on ECO A's result | same | 19 added, 2 removed, 0 resized, 0 moved; see the ECO row below | dpm_eco, R020 |
+| ECO revision sign-off | SIGNOFF PASS | SIGNOFF FAIL: 30 checks pass (setup +0.124 ns, hold +0.149 ns, 314,528 um2, 97.8 mW), electrical fails | R020 |
 
-Open work: two mutants survive the bench in the partition (the inbound
-stage_valid flop without reset, and the ring's busy term stuck at 1, which
-keeps its clock gate open). By hand neither changes what the top's ports
-show, but no tool has proved that and no test catches them. A third, the
-stall flop without reset, is now caught by an extra run of the bench that
-checks the partition's outputs just after the core reset asserts (partition
-sign-off after R019, SIGNOFF PASS, 28 checks); as an extra bench it does not
-count at a release, and its catch rests on the core_reset run's traffic
-holding stall high at that moment. The two survivors of the top in earlier
-runs are now proved equivalent by the mutation check. The rtl check proves
-74 of 13,979 compare points only by random simulation.
+Open work:
+
+- The ECO revision fails sign-off's electrical check at ss_100C_1v60 in R020:
+  29 pins over the 1.5 ns slew limit (worst 1.593 ns at u_arb/eco_count_d5/A)
+  on two nets, and one driver over its capacitance limit (place6798/X,
+  528.6 fF of 495.3 fF). Both nets are long and carry 9 and 15 antenna
+  diodes; place6798 is a base repeater that ECO A's post-route sizing
+  resized, so its whole net was routed again. R019, which made ECO A and
+  ECO B in one round, passed this check. The rounds need a slew and
+  capacitance repair of the nets they route, after the antenna repair.
+- `make release` from a clean clone has not run, so release 1.0 is not
+  named. R020 ran the same steps by hand in one build. The release bars
+  passed on the partition; on the base top they had not been run to their end.
+- Mutants of the partition: 31 (u_rx.stage_valid never reset) survives every
+  bench, because the inbound stage clears at the first clock edge inside
+  every legal core reset and reaches no port before it. 101 (the ring's busy
+  term stuck at 1, which keeps its clock gate open) and 103 (stall never
+  reset) show only inside the design, which the sign-off does not let the
+  main bench reach; the extra bench catches both, and 91, but it does not
+  count at a release. The release bars still pass (main bench 29 of 30, and
+  17 of 20 in control logic). At the top, 93 and 106 survived in R020 because
+  their proofs did not finish in time; earlier runs proved them equivalent.
+- The rtl check proves 74 of 13,979 compare points (76 of 13,962 in ECO A)
+  only by random simulation.
+- Four logic cells of the APB slave and the order queue lie inside channel
+  keep-outs at the channel mouths after the repair round (macros-final lists
+  them). The placement-stage rule holds.
+- The top's LEF carries no antenna areas on its pins, because pin_antenna.py
+  stops on the unread apb_pwdata inputs.
+
+## Hand-off views
+
+`make handoff` writes the views of the base and of the ECO revision into
+build/handoff/base and build/handoff/eco and checks each folder flat in sta
+(every endpoint constrained, every constraint matched, every file present and
+as in its manifest). It needs sign-off's extraction of every level under
+build/signoff. In R020 both folders passed their check (23 files each, commit
+a178e24). The integration datasheet (doc/integration.rst) describes them.
 
 ## Layout of the repository
 
@@ -64,9 +94,9 @@ runs are now proved equivalent by the mutation check. The rtl check proves
 | model/ | Python reference model and the Murphi protocol models |
 | constraints/ | SDC of both levels; one file per level, the mode set by DPM_MODE |
 | flow/ | flow settings by level, floorplan, pin order, power grid, clock structure and hook scripts, and the own checks (flat.mk, targets.mk) |
-| signoff/ | sign-off configurations (dpm_chan, dpm and the ECO revision dpm_eco) and the locked limits |
+| signoff/ | sign-off configurations (dpm_chan, dpm, the ECO revision dpm_eco and ECO A alone dpm_eco_a) and the locked limits |
 | eco/ | ECO A and B: RTL and bench patches, and the scripts that make them on the routed top |
-| doc/ | specification, interface and design review |
+| doc/ | specification, interface, integration datasheet and design review |
 | runs/ | run records and the runs table |
 | tests/ | tests of the project's own scripts and their inputs |
 
@@ -88,9 +118,13 @@ needs rumur (`apt-get install rumur`), and the model tests need pytest, which
 | `make place` | partition to clock tree and views, top to global placement |
 | `make chan-finish`, `make top-finish` | a level through routing, fill and GDS |
 | `make top-closure` | the top's repair round on the routed database (flow/scripts/closure_eco.tcl) against sign-off's extraction, to the final views and GDS of the flow variant closure, which sign-off judges; `make closure-round` runs the round alone on a routed top in build/ |
-| `make signoff` | both levels from a clean checkout to GDS and the top's repair round, `signoff run --record` on each level (the partition's while the top is built), then the project's own checks (scan shift, four-state reset, flat timing and insertion, idle power, IR drop added, utilization, gated share flat); then the ECO revision, its sign-off and the same checks on it, the checks side by side (about two hours and ten minutes in R019) |
-| `make eco` | the ECO revision: eco/*.patch applied to a copy of the sources in build/eco, that copy synthesised, and ECO A then ECO B (eco/eco_a.tcl, eco/eco_b.tcl, run by flow/scripts/eco_round.tcl) on the signed-off top's routed database, to the GDS of the flow variant eco |
-| `make eco-signoff`, `make eco-checks` | `signoff run signoff/dpm_eco.toml --record` on the ECO revision, and the own checks on it with their rows in signoff/pending under eco- |
+| `make signoff` | both levels from a clean checkout to GDS and the top's repair round, `signoff run --record` on each level (the partition's while the top is built), ECO A and ECO B built beside the top's sign-off, then the project's own checks on the base (scan shift, four-state reset, flat timing and insertion, idle power, IR drop added, utilization, gated share flat, floorplan on the final top), ECO A's proof and bounds, the ECO revision's sign-off and the same own checks on it, side by side |
+| `make release` | `make signoff`, then `signoff run --release` on dpm_chan, dpm and dpm_eco on that build, side by side; every level must pass |
+| `make eco` | the ECO revision: eco/*.patch applied to copies of the sources in build/eco (both patches) and build/eco_a (ECO A alone), both synthesised; ECO A (eco/eco_a.tcl) on the repaired top in the flow variant eco_a, then ECO B (eco/eco_b.tcl) on its routed result in the flow variant eco, each round by flow/scripts/eco_round.tcl from its start's extraction at both corners |
+| `make eco-a-signoff` | `signoff run signoff/dpm_eco_a.toml --only logic,placement,bench,goals`: the database after ECO A against ECO A's RTL, its frozen items against the base, and its own bounds |
+| `make eco-signoff`, `make eco-checks` | `signoff run signoff/dpm_eco.toml --record` on the ECO revision (ECO B's bounds against ECO A's result), and the own checks on it with their rows in signoff/pending under eco- |
+| `make handoff` | the hand-off views of the base and the ECO revision into build/handoff/base and build/handoff/eco (merged GDS, top LEF, Liberty at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, netlists with and without supply pins, SPEF per corner, standalone SDC per mode, the partition's views, pin order, manifest with MD5s), each folder checked flat in sta; needs sign-off's extraction of every level |
+| `make triage NAME=dpm` | sign-off's paths within 0.5 ns of failing, grouped by mode, corner, units and class, for the run records |
 | `make arb-check` | the arbiter's unit testbench against the ECO revision's RTL (tests/eco), and its fault test |
 | `make channel-check` | tracks used in the channels between banks, from the top's global route |
 | `make clean` | removes the flow's build folders |

@@ -242,14 +242,16 @@ signoff:
 
 # make signoff, then each level under the release bars on that build: the
 # figures must equal those just recorded, nothing may be open, and extra
-# benches do not count. The three runs go side by side.
+# benches do not count. The top's runs take the partition's verdict from its
+# own folder, where the partition's release run must stand, so the partition
+# goes first and the top and ECO revision follow side by side.
 release: signoff
-	for level in dpm_chan:4 dpm:6 dpm_eco:5; do \
+	signoff run signoff/dpm_chan.toml --release -j 8 > $(VERDICTS)/release_dpm_chan.log 2>&1 || true
+	for level in dpm:7 dpm_eco:7; do \
 	  name=$${level%:*}; \
-	  signoff run signoff/$$name.toml --release -j $${level#*:} --out $(ROOT)/build/signoff/release_$$name \
-	    > $(VERDICTS)/release_$$name.log 2>&1 & \
+	  signoff run signoff/$$name.toml --release -j $${level#*:} > $(VERDICTS)/release_$$name.log 2>&1 & \
 	done; \
-	wait; \
+	wait
 	status=0; \
 	for name in dpm_chan dpm dpm_eco; do \
 	  $(call verdict,release_$$name); \

@@ -105,7 +105,18 @@ Release bars
 
 The partition gives SIGNOFF PASS under ``--release`` (28 checks). A release
 run cannot also record figures, so ``make release`` runs the release bars
-after ``make signoff`` has recorded them. The top's release run on this build had not ended when this record was written.
+after ``make signoff`` has recorded them. The top's release run on this build (``--out build/signoff/release_dpm``)
+passed every check that had ended when this record was written but lvs,
+which gave an error::
+
+    ERROR lvs          11 of 12 items passed, 1089 s
+            error inside/dpm_chan: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
+
+The partition's release run had gone to build/signoff/release_dpm_chan, and
+the top reads the partition's verdict from build/signoff/dpm_chan, which
+holds the recorded run. ``make release`` now runs the partition's release
+bars in its own sign-off folder before the top's and the ECO revision's. No
+run has confirmed that yet.
 
 A ``make floorplan-check`` run by hand on this build at 22:29 made its
 ``place`` prerequisite again, which wrote the partition's abstract views from

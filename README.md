@@ -14,7 +14,7 @@ placed twice; everything else is the top level `dpm`.
 ## Status
 
 Release 1.0 is not signed off. The sign-off command passes the partition and
-the base revision of the top, both also under the release bars, and the proof
+the base revision of the top, the partition also under the release bars, and the proof
 and bounds of ECO A alone; the ECO revision fails one check (electrical, see
 below). `make release` has not yet run from a clean clone. The figures below
 come from run R020, which built both levels and both ECO rounds stage by stage
@@ -58,7 +58,12 @@ Open work:
   capacitance repair of the nets they route, after the antenna repair.
 - `make release` from a clean clone has not run, so release 1.0 is not
   named. R020 ran the same steps by hand in one build. The release bars
-  passed on the partition; on the base top they had not been run to their end.
+  passed on the partition. On the base top the release run reported an
+  error in lvs: "nothing shows that this macro is clean" for dpm_chan. The
+  partition's release run had been written to its own folder
+  (build/signoff/release_dpm_chan) rather than the partition's sign-off
+  folder, which the top reads, and `make release` now runs the partition's
+  release in that folder first. That is not yet confirmed by a run.
 - Mutants of the partition: 31 (u_rx.stage_valid never reset) survives every
   bench, because the inbound stage clears at the first clock edge inside
   every legal core reset and reaches no port before it. 101 (the ring's busy

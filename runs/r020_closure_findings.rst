@@ -106,12 +106,18 @@ Release bars
 The partition gives SIGNOFF PASS under ``--release`` (28 checks). A release
 run cannot also record figures, so ``make release`` runs the release bars
 after ``make signoff`` has recorded them. The top's release run on this build (``--out build/signoff/release_dpm``)
-passed every check that had ended when this record was written but lvs,
-which gave an error::
+passed 28 checks and failed three::
 
     ERROR lvs          11 of 12 items passed, 1089 s
             error inside/dpm_chan: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail dpm_chan: no run of its own has judged this GDS; see 'signoff help levels'
+    FAIL  record       27 of 28 items passed, 0 s
+            fail power_mw: 85.09, recorded as 97.736 (within 1.95)
 
+All three come from one cause: the release run accepted no run of the
+partition, so it left out the two copies' power (2 x 6.32 mW, the difference
+in power_mw) and could not take the partition's layout as clean.
 The partition's release run had gone to build/signoff/release_dpm_chan, and
 the top reads the partition's verdict from build/signoff/dpm_chan, which
 holds the recorded run. ``make release`` now runs the partition's release

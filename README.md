@@ -58,12 +58,12 @@ Open work:
   capacitance repair of the nets they route, after the antenna repair.
 - `make release` from a clean clone has not run, so release 1.0 is not
   named. R020 ran the same steps by hand in one build. The release bars
-  passed on the partition. On the base top the release run reported an
-  error in lvs: "nothing shows that this macro is clean" for dpm_chan. The
-  partition's release run had been written to its own folder
-  (build/signoff/release_dpm_chan) rather than the partition's sign-off
-  folder, which the top reads, and `make release` now runs the partition's
-  release in that folder first. That is not yet confirmed by a run.
+  passed on the partition. On the base top the release run failed lvs,
+  levels and record (power without the partitions' 2 x 6.32 mW), all because
+  it accepted no run of the partition: the partition's release run had been
+  written to its own folder (build/signoff/release_dpm_chan) rather than the
+  partition's sign-off folder, which the top reads. `make release` now runs
+  the partition's release there first. That is not yet confirmed by a run.
 - Mutants of the partition: 31 (u_rx.stage_valid never reset) survives every
   bench, because the inbound stage clears at the first clock edge inside
   every legal core reset and reaches no port before it. 101 (the ring's busy

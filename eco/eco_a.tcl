@@ -46,6 +46,29 @@ proc at_arbiter {net} {
   return [[lindex $loads 0] getNet]
 }
 
+# The arbiter's own copy of a signal that it drives out: the net ahead of
+# the repeaters that carry it to a partition pin. Tapped at the partition
+# pin, channel 1's grant reached the count logic over 1.3 mm of wire
+# behind a repeater, and that net broke the slew and capacitance limits
+# in R020's ECO revision.
+proc at_source {net} {
+  while 1 {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      error "eco_a: [$net getName] has no driver"
+    }
+    set inst [$driver getInst]
+    if {![regexp {__buf_[0-9]+$} [[$inst getMaster] getName]]} {
+      break
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  if {![string match u_arb/* [$inst getName]]} {
+    error "eco_a: [$net getName] is not driven from the arbiter"
+  }
+  return $net
+}
+
 # ------------------------------------------------------------------
 # Urgent channels
 # ------------------------------------------------------------------
@@ -67,7 +90,7 @@ for {set chan 0} {$chan < 2} {incr chan} {
   set belows($chan) $below
 
   # Count: cleared without a grant, plus 1 on a grant while urgent
-  set grant [channel_pin $chan lane_gnt]
+  set grant [at_source [channel_pin $chan lane_gnt]]
   set carry [eco_out [eco_cell and2_1 u_arb/eco_carry_$chan [list A $urgent($chan) B [lindex $count 0]]]]
   set next0 [eco_out [eco_cell xor2_1 u_arb/eco_next0_$chan [list A [lindex $count 0] B $urgent($chan)]]]
   set next1 [eco_out [eco_cell xor2_1 u_arb/eco_next1_$chan [list A [lindex $count 1] B $carry]]]

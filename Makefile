@@ -26,7 +26,7 @@ TOP_RESULT  = $(TOP_WORK)/results/sky130hd/dpm/base
 
 .PHONY: all test bench model-test early floorplan-check gated-check model platform \
         chan-place chan-cts chan-abstract chan-finish top-synth top-floorplan top-place place \
-        top-cts top-route top-finish top-closure closure-round channel-check chan-signoff top-signoff signoff release triage triage-test \
+        top-cts top-route top-finish top-closure closure-round channel-check chan-signoff top-signoff signoff release triage triage-test antenna-test \
         floorplan-check clean
 
 all: place
@@ -36,7 +36,7 @@ all: place
 # ------------------------------------------------------------------
 
 # The CI test command
-test: bench eco-bench arb-check model-test early floorplan-check gated-check triage-test
+test: bench eco-bench arb-check model-test early floorplan-check gated-check triage-test antenna-test
 
 # Before routing, the top's checks read the flow's own results
 TOP_BASE = -D results=build/dpm/results/sky130hd/dpm/base
@@ -269,6 +269,10 @@ triage:
 
 triage-test:
 	tests/triage_paths_fault.sh
+
+# Antenna areas of abstract pins (pin_antenna.py) on a small case
+antenna-test:
+	tests/pin_antenna_fault.sh
 
 include tb/gate/gate.mk
 include flow/flat.mk

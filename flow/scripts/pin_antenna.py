@@ -1,13 +1,13 @@
 #!/usr/bin/env python3
 # ------------------------------------------------------------------
 # pin_antenna.py
-# Antenna areas of a partition's pins from its cells
+# Antenna areas of a level's pins from its cells
 # ------------------------------------------------------------------
 
 import re
 import sys
 
-USAGE = "usage: pin_antenna.py ABSTRACT.lef LOADS CELLS.lef"
+USAGE = "usage: pin_antenna.py ABSTRACT.lef LOADS CELLS.lef [--unread PIN ...]"
 
 
 def cell_areas(path):
@@ -55,11 +55,22 @@ def pin_areas(path, areas, antenna_cells):
 
 
 def main():
-    if len(sys.argv) != 4:
+    args = sys.argv[1:]
+    unread = set()
+    if "--unread" in args:
+        cut = args.index("--unread")
+        unread = set(args[cut + 1:])
+        args = args[:cut]
+        if not unread:
+            raise SystemExit(USAGE)
+    if len(args) != 3:
         raise SystemExit(USAGE)
-    abstract, loads, cells = sys.argv[1:]
+    abstract, loads, cells = args
     areas, antenna_cells = cell_areas(cells)
     pins = pin_areas(loads, areas, antenna_cells)
+    unknown = sorted(unread - set(pins))
+    if unknown:
+        raise SystemExit(f"pin_antenna: unread pins {' '.join(unknown)} are not in {loads}")
 
     # The abstract states no antenna areas, so the top's router and checker
     # would see each pin as bare metal. Each pin gets the gate area of the
@@ -67,6 +78,7 @@ def main():
     out = []
     pin = None
     written = 0
+    skipped = 0
     with open(abstract) as lef:
         for line in lef:
             out.append(line)
@@ -77,6 +89,14 @@ def main():
                 if pin not in pins:
                     raise SystemExit(f"pin_antenna: pin {pin} has no entry in {loads}")
                 gate, diff = pins[pin]
+                if pin in unread:
+                    # An input that the level leaves unread (listed in its
+                    # sign-off configuration) reaches no cell: no areas
+                    if words[1] != "INPUT" or gate != 0.0 or diff != 0.0:
+                        raise SystemExit(f"pin_antenna: {pin} is listed as unread but reaches cells")
+                    skipped += 1
+                    pin = None
+                    continue
                 if words[1] == "INPUT" and gate == 0.0:
                     raise SystemExit(f"pin_antenna: input {pin} reaches no gate")
                 indent = re.match(r"\s*", line).group(0)
@@ -88,9 +108,11 @@ def main():
                 pin = None
     if written == 0:
         raise SystemExit(f"pin_antenna: no pin found in {abstract}")
+    if skipped != len(unread):
+        raise SystemExit(f"pin_antenna: {skipped} of {len(unread)} unread pins found in {abstract}")
     with open(abstract, "w") as lef:
         lef.writelines(out)
-    print(f"pin_antenna: antenna areas on {written} pins of {abstract}")
+    print(f"pin_antenna: antenna areas on {written} pins of {abstract}, {skipped} unread pins without")
 
 
 if __name__ == "__main__":

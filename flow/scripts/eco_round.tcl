@@ -664,16 +664,11 @@ if {![design_is_routed]} {
   error "eco: unrouted nets remain"
 }
 
-# Slew and capacitance of the routed result at the slow corner, from a new
-# extraction: a long net that the round routes again gains wire and diodes,
-# and two such nets broke sign-off's electrical limits in R020's ECO
-# revision. The violators are listed here for the run record; sign-off
-# judges them.
-extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
-write_spef $::env(RESULTS_DIR)/6_0_eco_slow.spef
-read_spef -corner slow $::env(RESULTS_DIR)/6_0_eco_slow.spef
-puts "eco: slew and capacitance violators after routing, slow corner"
-report_check_types -max_slew -max_capacitance -violators -digits 3
+# No extraction after the last detailed route: the database that an
+# extraction leaves behind, written as the round's result, held wires that
+# the next round's router refused (DRT-1010, non-orthogonal wire, on 58 nets
+# in a trial of round B). Sign-off's electrical check judges the slew and
+# capacitance of the result.
 
 set moved 0
 foreach inst [$block getInsts] {

@@ -130,17 +130,23 @@ cp "$top_result/6_final.gds" "$out/dpm.gds"
 made_from dpm.gds "$top_result/6_final.gds"
 
 # Abstract and netlists. Each pin carries the antenna areas of the cells on
-# its net; the write data bits that the top leaves unread (listed in its
-# sign-off configuration) reach no cell and carry none.
+# its net; the write data bits that the revision leaves unread (listed in its
+# sign-off configuration: the ECO revision reads bits 17:16) reach no cell
+# and carry none.
 ODB=$top_result/6_final.odb OUT=$out WORK=$logs $openroad "$scripts/handoff_abstract.tcl" \
   > "$logs/dpm_abstract.log" 2>&1 || { tail -5 "$logs/dpm_abstract.log"; fail "top abstract"; }
+case $revision in
+  base) config=dpm.toml ;;
+  eco)  config=dpm_eco.toml ;;
+  *)    fail "no sign-off configuration for revision $revision" ;;
+esac
 unread=$(python3 -c '
 import sys, tomllib
 with open(sys.argv[1], "rb") as f:
     config = tomllib.load(f)
 print(" ".join(n for a in config.get("allow", []) if a.get("what") == "unread_input" for n in a["names"]))
-' "$root/signoff/dpm.toml") || fail "unread inputs"
-[ -n "$unread" ] || fail "no unread inputs listed in signoff/dpm.toml"
+' "$root/signoff/$config") || fail "unread inputs"
+[ -n "$unread" ] || fail "no unread inputs listed in signoff/$config"
 python3 "$scripts/pin_antenna.py" "$out/dpm.lef" "$logs/dpm.loads" "$cell_lef" --unread $unread || fail "top antenna areas"
 python3 "$scripts/handoff_lef.py" "$out/dpm.lef" "$logs/dpm.pins" --obstructions met1,met2,met3,met4,met5 --edge-pins 10
 made_from dpm.lef "$top_result/6_final.odb" "$cell_lef"

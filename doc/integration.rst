@@ -24,8 +24,10 @@ registers and behaviour are specified in *Dual-Actuator Data Path Manager:
 Interface*, and the design and its budgets in *Dual-Actuator Data Path Manager:
 Specification*.
 
-Run R020 built and signed off both revisions with the supply pins of section
-4, and its figures are quoted below unless a row names another run. The SRAM has only a typical timing view (TT_1p8V_25C),
+Run R021, the release run from a clean clone, built and signed off both
+revisions with the supply pins of section 4. Its base is identical to that of
+R020, so the base's figures below are both runs', and they are quoted unless
+a row names another run. The SRAM has only a typical timing view (TT_1p8V_25C),
 so every timing figure through an SRAM is an estimate.
 
 2 Outline and pins
@@ -40,10 +42,10 @@ in the block's own frame, with the die's lower left corner at the origin.
 =======================  =============================  ============================
 Item                     Value                          Source
 =======================  =============================  ============================
-Die                      3092.8 x 2016.5 um             R020 (6.237 mm2)
-Core                     3072.3 x 1993.8 um             R020, aspect 1.54
+Die                      3092.8 x 2016.5 um             R021 (6.237 mm2)
+Core                     3072.3 x 1993.8 um             R021, aspect 1.54
 Die edge to core         about 10 um on each side       Strip for pins and straps
-Partition dpm_chan       337.5 x 502.2 um               169,475 um2 (R020)
+Partition dpm_chan       337.5 x 502.2 um               169,475 um2 (R021)
 Signal pins              636                            Interface, section 1
 =======================  =============================  ============================
 
@@ -105,7 +107,7 @@ met5    Signals over the whole die, horizontal straps     Not used
 
 The top routes over each partition on met5 only, and the partition stops at
 met4. The chip's met5 may meet the block only at the supply pin boxes of
-section 4.1. The kit's DRC deck found no marker in the merged layout in R020,
+section 4.1. The kit's DRC deck found no marker in the merged layout in R021,
 but metal density was not checked, so the chip's density check and fill must
 cover the block's area.
 
@@ -127,8 +129,8 @@ table.
 =====  ==============================================================  ===================
 Net    Pins on each of the west and east edges                         Pin box
 =====  ==============================================================  ===================
-VDD    49 (98 in all, R020)                                            10 x 3.2 um, met5
-VSS    50 (100 in all, R020)                                           10 x 3.2 um, met5
+VDD    49 (98 in all, R021)                                            10 x 3.2 um, met5
+VSS    50 (100 in all, R021)                                           10 x 3.2 um, met5
 =====  ==============================================================  ===================
 
 4.2 Feeding the block
@@ -156,10 +158,10 @@ read, at tt_025C_1v80).
 ========================================  ==================  ======================================
 Figure                                    Value               Source
 ========================================  ==================  ======================================
-Total, SRAMs at 6 mW each                 97.7 mW             Sign-off power, R020
+Total, SRAMs at 6 mW each                 97.7 mW             Sign-off power, R021
 Mean supply current at 1.80 V             54 mA               From the total (estimate)
-Standard cells, full load                 43.97 mW            idle_power.py, R020
-Standard cells, idle                      0.874 mW (1.99%)    idle_power.py, R020
+Standard cells, full load                 43.97 mW            idle_power.py, R021
+Standard cells, idle                      0.874 mW (1.99%)    idle_power.py, R021
 ========================================  ==================  ======================================
 
 The static IR-drop limit of the specification is 2.5% per rail, counted from
@@ -210,7 +212,7 @@ derate. The limit is 3.5 ns at ss_100C_1v60. The flat figures come from
 flow/scripts/flat_clock.tcl, which runs at the slow and fast corners only.
 Sign-off's clock check gives the mean arrival at the top's own registers at
 all three corners, and the spread of the port registers about that mean. The
-figures of R020 are given in the following table.
+figures of R021 are given in the following table.
 
 ========  ==============  ========================  =================  ====================
 Clock     Corner          Flat least / mean / most  Mean, top (sign-   Port registers,
@@ -303,7 +305,7 @@ apb_pready               Ready register ANDed with the synchronized         12.2
 =======================  =================================================  =====================
 
 seq0_part_lba is the top's worst setup endpoint at sign-off. Its slack was
-+0.096 ns in R019 and is +0.133 ns in R020.
++0.096 ns in R019 and is +0.133 ns in R020 and R021.
 
 seqk_part_lba[47] is a constant 0 from a tie cell, because each actuator
 holds half of the 48-bit LBA space.
@@ -353,7 +355,7 @@ domain. The SRAM macros are not in the chains and their contents are not
 kept through shift. They are tested by the block's own self-test, started
 over APB (*Dual-Actuator Data Path Manager: Specification*, section 7). The
 chains are listed in the following table, with the lengths that the scan
-shift simulation traced in R020.
+shift simulation traced in R021.
 
 =======  ==========  =========  ===========  ============  ======================
 Chain    Pins        Flops      Shift clock  Length, base  Length, ECO revision
@@ -384,7 +386,7 @@ times the func mode. The resets must be held high during shift. Only the
 func and shift modes are timed, and a capture cycle with test_mode at 1 is
 not timed as a mode of its own. The scan shift simulation shifts each chain
 end to end on the final netlists of each level and flat, and it passed all 16
-chains of both revisions in R020.
+chains of both revisions in R021.
 
 9 ECO revision
 ==============
@@ -397,7 +399,7 @@ and the SRAMs and partitions stay in place, so the chip can take either
 revision into the same floorplan without change. The supply pins follow the
 base. The functional changes are specified in *Dual-Actuator Data Path
 Manager: Interface*, section 11, and the differences are given in the
-following table (R020).
+following table (R021).
 
 ==========================  =============================  ==================================================
 Item                        Base                           ECO revision
@@ -407,16 +409,14 @@ Bank arbitration            Round-robin per bank           A channel with 12 or 
                                                            in a row (ECO A)
 CHAN_STATUS bits 17:16      Read 0, writes ignored         Overrun flags, write 1 to clear (ECO B)
 apb_pwdata[17:16]           Not read                       Read by CHAN_STATUS writes
-Cells changed, ECO A        None                           50 added, 32 resized, 13 moved (0.040%)
-Cells changed, ECO B        None                           19 added, 2 removed, none moved
+Cells changed, ECO A        None                           57 added, 19 resized, 8 moved (0.025%)
+Cells changed, ECO B        None                           23 added, 2 removed, none moved
 Flops                       7,552                          7,564, the 12 new flops in existing chains
 ==========================  =============================  ==================================================
 
-The ECO revision of R020 is not signed off. Sign-off's electrical check finds
-29 pins over the 1.5 ns slew limit (worst 1.593 ns) and one driver over its
-capacitance limit on two long nets of ECO A at ss_100C_1v60. Its timing,
-routing, DRC and LVS checks pass. Until a repaired revision is signed off,
-the ECO revision's views are for floorplanning and timing budgets only.
+The ECO revision gives SIGNOFF PASS in R021 (setup +0.139 ns at
+ss_100C_1v60, hold +0.145 ns at ff_n40C_1v95, 314,658 um2 of cells, 97.8 mW),
+with the same IR drop as the base, and under the release bars as well.
 
 10 Hand-off views
 =================
@@ -444,9 +444,10 @@ Pin order                      The pin order file of section 2.2
 Manifest                       Every file of the hand-off with its MD5
 =============================  ==========================================================
 
-The views of R020 were made by ``make handoff`` on R020's build, and each
-folder's manifest names its source commit. The Liberty views are written in
-func mode, and the top's LEF carries no antenna areas on its pins. The top's GDS holds both partition copies, but
+The views of R021 were made by ``make handoff`` on R021's build. Each folder's manifest names its source commit and run. The
+Liberty views are written in func mode. Each pin of the top's LEF carries the
+antenna gate and diffusion areas of the cells on its net; the 28 write data
+bits apb_pwdata[31:4], which the block leaves unread, carry none. The top's GDS holds both partition copies, but
 its netlist and SPEF treat each copy as a macro. A flat timing or gate-level
 simulation of the block therefore reads the partition's netlist and SPEF for
 both u_chan0 and u_chan1, as flow/scripts/flat_load.tcl does.

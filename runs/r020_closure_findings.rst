@@ -122,7 +122,10 @@ The partition's release run had gone to build/signoff/release_dpm_chan, and
 the top reads the partition's verdict from build/signoff/dpm_chan, which
 holds the recorded run. ``make release`` now runs the partition's release
 bars in its own sign-off folder before the top's and the ECO revision's. No
-run has confirmed that yet.
+run has confirmed that yet. (R021 found another cause: the hand-made
+``make floorplan-check`` below had streamed the partition's GDS again after
+the partition's runs judged it, so its hash no longer matched theirs; R021's
+top release run took the partition's recorded run and passed.)
 
 A ``make floorplan-check`` run by hand on this build at 22:29 made its
 ``place`` prerequisite again, which wrote the partition's abstract views from

@@ -56,6 +56,10 @@ R020  dpm_chan                    GDS, SIGNOFF PASS     +0.22     0          +0.
 R020  dpm (repair round)          GDS, SIGNOFF PASS     +0.13     0          +0.15      0         0      313,018
 R020  dpm_eco_a (ECO A alone)     GDS, partial check    --        --         --         --        --     314,072
 R020  dpm_eco                     GDS, electrical fail  +0.12     0          +0.15      --        0      314,528
+R021  dpm_chan                    GDS, SIGNOFF PASS     +0.22     0          +0.17      0         0      97,510
+R021  dpm (repair round)          GDS, SIGNOFF PASS     +0.13     0          +0.15      0         0      313,018
+R021  dpm_eco_a (ECO A alone)     GDS, partial check    --        --         --         --        --     314,190
+R021  dpm_eco                     GDS, SIGNOFF PASS     +0.14     0          +0.15      --        0      314,658
 ====  ==========================  ====================  ========  =========  =========  ========  =====  ===========
 
 A dash means the stage that gives the figure was not reached. R004's partition
@@ -85,7 +89,10 @@ signed-off top, with sign-off's figures. R019 is the first ``make signoff``
 that ran to its end with the ECO revision, and all its rows have sign-off's
 figures. R020 rebuilt the top with supply pins at the strap ends and made
 ECO A and ECO B as rounds of their own, stage by stage in one build; ECO A's
-row is its check of logic, placement, bench and goals only. R006 and R007 were stopped after the third routing pass, too early
+row is its check of logic, placement, bench and goals only. R021 is the release run:
+``make release`` from a clean clone through its ``make signoff`` part, with
+the release bars run by hand on its build; its base is identical to R020's.
+Release 1.0 is commit 4be692e, signed off by R021. R006 and R007 were stopped after the third routing pass, too early
 (R006 says why). R003's partition
 figures after its tree are the flow's report from before its post-tree repair
 (the repair did not exist yet); R003 explains them.
@@ -124,6 +131,7 @@ R019 round       +0.10        0            +0.14        0            0          
 R019 ECO         +0.10        0            +0.14        --           0            --            314,387
 R020 round       +0.13        0            +0.15        0            0            0             313,018
 R020 ECO         +0.12        0            +0.15        --           0            0             314,528
+R021 ECO         +0.14        0            +0.15        --           0            0             314,658
 ===============  ===========  ===========  ===========  ===========  ===========  ============  ===========
 
 Setup and TNS (func mode, ss_100C_1v60), hold (ff_n40C_1v95), DRC markers and area (cells of the top
@@ -133,7 +141,7 @@ Overflow is the flow's global-routing report. Antenna nets are sign-off's count,
 top, where the flow's diode round gives it. The records give no overflow for the R012 and R013 rounds or
 the ECO revisions, no DRC count or area for those rounds and the R015 flow top, no hold for the R013
 round, and no antenna count for R019, although its sign-off passed the antenna check on the base and the
-ECO revision. R020's antenna figures are sign-off's passing antenna check. R017 has no row, since its databases are identical to those of R015.
+ECO revision. R020's and R021's antenna figures are sign-off's passing antenna check. R021's base rows equal R020's (identical databases), so the burn-down table lists only its ECO revision. R017 has no row, since its databases are identical to those of R015.
 
 The steps were as follows:
 
@@ -163,3 +171,5 @@ The steps were as follows:
   repair round ended 37 ps better than R019's.
 - The R020 ECO revision, made as two rounds, passed timing but failed the slew and capacitance limits
   on two long nets of ECO A.
+- The R021 ECO revision taps channel 1's grant at the arbiter ahead of its repeaters, so no long net
+  is loaded or routed again; it passed every check, and R021's base repeated R020's databases.

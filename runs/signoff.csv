@@ -63,20 +63,20 @@ dpm_eco,bench_load_start_ns,15914.1
 dpm_eco,bench_selftest_boundary_offset,4
 dpm_eco,bench_selftest_cycles,7174
 dpm_eco,bench_track_depth,16
-dpm_eco,cell_area_um2,314528
+dpm_eco,cell_area_um2,314658
 dpm_eco,core_area_um2,6.12551e+06
 dpm_eco,die_area_um2,6.23657e+06
 dpm_eco,excepted_endpoints,216
 dpm_eco,exceptions,10
-dpm_eco,hold_slack_ns,0.149261
+dpm_eco,hold_slack_ns,0.145073
 dpm_eco,max_delays_ns,30
 dpm_eco,moved_share,0
 dpm_eco,period_ns,13.333
-dpm_eco,power_mw,97.8258
-dpm_eco,setup_slack_ns,0.124219
+dpm_eco,power_mw,97.8269
+dpm_eco,setup_slack_ns,0.138709
 dpm_eco,synth_cells,22950
 dpm_eco,timed_endpoints,27426
-dpm_eco,wire_length_um,2.83197e+06
+dpm_eco,wire_length_um,2.83029e+06
 dpm_eco_a,bench_apb_access_ns,275
 dpm_eco_a,bench_ch0_inbound_peak,1
 dpm_eco_a,bench_ch1_inbound_peak,1
@@ -90,8 +90,8 @@ dpm_eco_a,bench_load_start_ns,15914.1
 dpm_eco_a,bench_selftest_boundary_offset,5
 dpm_eco_a,bench_selftest_cycles,7174
 dpm_eco_a,bench_track_depth,16
-dpm_eco_a,cell_area_um2,314072
+dpm_eco_a,cell_area_um2,314190
 dpm_eco_a,core_area_um2,6.12551e+06
 dpm_eco_a,die_area_um2,6.23657e+06
-dpm_eco_a,moved_share,0.0404984
+dpm_eco_a,moved_share,0.0248718
 dpm_eco_a,synth_cells,22856

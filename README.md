@@ -9,77 +9,79 @@ buffer, checks and generates a CRC-32 per sector, and returns completions in
 submission order. The channel port is hardened once as the partition `dpm_chan` and
 placed twice; everything else is the top level `dpm`.
 
-<img src="runs/images/r020_base_small.png" alt="Base revision of the top, routed, run R020" width="480">
+<img src="runs/images/r020_base_small.png" alt="Base revision of the top, routed, runs R020 and R021" width="480">
 
 ## Status
 
-Release 1.0 is not signed off. The sign-off command passes the partition and
-the base revision of the top, the partition also under the release bars, and the proof
-and bounds of ECO A alone; the ECO revision fails one check (electrical, see
-below). `make release` has not yet run from a clean clone. The figures below
-come from run R020, which built both levels and both ECO rounds stage by stage
-in one build from the design sources of commit 67f5827 (no file that the flow
-or sign-off reads has changed since, other than the sign-off configuration of
-ECO A and the final floorplan check). The RTL is frozen at commit bc34d70.
+Release 1.0 is commit 4be692e, built and signed off by run R021 from a clean
+clone at THREADS=8. `make release` ran its `make signoff` part as one command:
+from the sources through both levels, the top's repair round, ECO A and ECO
+B, every sign-off with `--record` and every own check. Its release bars,
+`signoff run --release` on dpm_chan, dpm and dpm_eco, ran by hand on that
+build with the target's commands, beside the ECO revision's steps, so that
+they ended inside the session (runs/r021_release_run.rst says how). Every
+level gives SIGNOFF PASS under the release bars, and every own check passes
+on both revisions. The RTL is frozen at commit bc34d70. The base's databases
+are identical to R020's, so its figures are R020's and R021's alike.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Sustained host rate, dual read | at least 0.95 beat per cycle | 0.9989 | bench run test=workload, R020 |
-| Mid-sector formatter stalls | none | 0 | bench run test=workload, R020 |
-| Size | about 36,000 cells (estimate) | 22,861 at the top and 8,518 in each partition copy at synthesis, 39,897 in all | sign-off size check, R020 |
-| Outline | die at most 6,240,000 um2 | 6,236,570 um2 (3092.8 x 2016.5 um); core 3072.3 x 1993.8 um, aspect 1.54 | sign-off figures, R020 |
-| Starting utilization | 44% | 44.04% | utilization.py, R020 |
-| Flops behind clock gates | at least 90% | 99.7% flat (7,533 of 7,552); 100% in the partition | gated_share.py, R020 |
-| Setup at ss_100C_1v60, 13.333 ns, OCV | met | partition +0.221 ns; top +0.133 ns after the repair round; flat +0.108 ns | sign-off and flat_timing.tcl, R020 |
-| Hold at ss and ff | met | partition +0.169 ns; top +0.146 ns; flat +0.150 ns at ff_n40C_1v95 | sign-off and flat_timing.tcl, R020 |
-| Clock insertion delay, flat | at most 3.5 ns | 2.993 ns at ss (apb_pclk 2.214 ns), 1.112 ns at ff | flat_clock.tcl, R020 |
-| Routing congestion | no overflow, channels at most 60% | 0 overflow at 14.84% of the tracks | global route, R020 |
-| Idle power over full-load power | at most 15% | 1.99% | idle_power.py, R020 |
-| Static IR drop per rail, both levels added | 2.5% (1.75% top, 0.75% partition) | VDD 0.221%, VSS 0.235% (top 0.213% and 0.224%, partition 0.008% and 0.012%), fed only at the met5 strap ends on the west and east edges | sign-off ir and ir_total.py, R020 |
-| DRC, LVS, antennas | clean | partition and base top clean (density not checked) | sign-off, R020 |
-| Scan shift, every chain | all chains shift | 16 of 16 flat, 2 of 2 partition, 16 of 16 top | scan-sim, R020 |
-| Control outputs after reset (four-state) | none unknown | 20 of 20 known | reset-sim, R020 |
-| Macros, partitions, pins on the final top | as placed | held on base and ECO revision | macros-final, R020 |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks; under --release 28 | R020 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, after the repair round | R020 |
-| ECO A alone on the base | at most 150 cells added, 1% moved, equivalent to its RTL, clock tree frozen | 50 added, 0 removed, 32 resized, 13 moved (0.040%); equivalent to the RTL with ECO A's patch; clock tree unchanged but its 6 new flops | dpm_eco_a (logic, placement, bench, goals), R020 |
-| ECO B on ECO A's result | same | 19 added, 2 removed, 0 resized, 0 moved; see the ECO row below | dpm_eco, R020 |
-| ECO revision sign-off | SIGNOFF PASS | SIGNOFF FAIL: 30 checks pass (setup +0.124 ns, hold +0.149 ns, 314,528 um2, 97.8 mW), electrical fails | R020 |
+| Sustained host rate, dual read | at least 0.95 beat per cycle | 0.9989 | bench run test=workload, R021 |
+| Mid-sector formatter stalls | none | 0 | bench run test=workload, R021 |
+| Size | about 36,000 cells (estimate) | 22,861 at the top and 8,518 in each partition copy at synthesis, 39,897 in all | sign-off size check, R021 |
+| Outline | die at most 6,240,000 um2 | 6,236,570 um2 (3092.8 x 2016.5 um); core 3072.3 x 1993.8 um, aspect 1.54 | sign-off figures, R021 |
+| Starting utilization | 44% | 44.04% | utilization.py, R021 |
+| Flops behind clock gates | at least 90% | 99.7% flat (7,533 of 7,552); 100% in the partition | gated_share.py, R021 |
+| Setup at ss_100C_1v60, 13.333 ns, OCV | met | partition +0.221 ns; top +0.133 ns after the repair round; flat +0.108 ns; ECO revision +0.139 ns | sign-off and flat_timing.tcl, R021 |
+| Hold at ss and ff | met | partition +0.169 ns; top +0.146 ns; flat +0.150 ns at ff_n40C_1v95; ECO revision +0.145 ns | sign-off and flat_timing.tcl, R021 |
+| Clock insertion delay, flat | at most 3.5 ns | 2.993 ns at ss (apb_pclk 2.214 ns), 1.112 ns at ff | flat_clock.tcl, R021 |
+| Routing congestion | no overflow, channels at most 60% | 0 overflow at 14.84% of the tracks | global route, R020 (same database in R021) |
+| Idle power over full-load power | at most 15% | 1.99% | idle_power.py, R021 |
+| Static IR drop per rail, both levels added | 2.5% (1.75% top, 0.75% partition) | VDD 0.221%, VSS 0.235% (top 0.213% and 0.224%, partition 0.008% and 0.012%), fed only at the met5 strap ends on the west and east edges | sign-off ir and ir_total.py, R021 |
+| DRC, LVS, antennas | clean | partition, base top and ECO revision clean (density not checked) | sign-off, R021 |
+| Scan shift, every chain | all chains shift | 16 of 16 flat, 2 of 2 partition, 16 of 16 top | scan-sim, R021 |
+| Control outputs after reset (four-state) | none unknown | 20 of 20 known | reset-sim, R021 |
+| Macros, partitions, pins on the final top | as placed | held on base and ECO revision | macros-final, R021 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks; under --release 27 | R021 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, after the repair round; under --release 30 | R021 |
+| ECO A alone on the base | at most 150 cells added, 1% moved, equivalent to its RTL, clock tree frozen | 57 added, 0 removed, 19 resized, 8 moved (0.025%); equivalent to the RTL with ECO A's patch; clock tree unchanged but its 6 new flops | dpm_eco_a (logic, placement, bench, goals), R021 |
+| ECO B on ECO A's result | same | 23 added, 2 removed, 0 resized, 0 moved; clock tree unchanged but its 6 new flops | dpm_eco, R021 |
+| ECO revision sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (setup +0.139 ns, hold +0.145 ns, 314,658 um2, 97.8 mW); under --release 31 | R021 |
+
+The lock check is not applicable in the clone (the locked limits stand beside
+the working checkout only); run on the working checkout at 4be692e it passes
+on all three configurations.
 
 Open work:
 
-- The ECO revision fails sign-off's electrical check at ss_100C_1v60 in R020:
-  29 pins over the 1.5 ns slew limit (worst 1.593 ns at u_arb/eco_count_d5/A)
-  on two nets, and one driver over its capacitance limit (place6798/X,
-  528.6 fF of 495.3 fF). Both nets are long and carry 9 and 15 antenna
-  diodes; place6798 is a base repeater that ECO A's post-route sizing
-  resized, so its whole net was routed again. R019, which made ECO A and
-  ECO B in one round, passed this check. The rounds need a slew and
-  capacitance repair of the nets they route, after the antenna repair.
-- `make release` from a clean clone has not run, so release 1.0 is not
-  named. R020 ran the same steps by hand in one build. The release bars
-  passed on the partition. On the base top the release run failed lvs,
-  levels and record (power without the partitions' 2 x 6.32 mW), all because
-  it accepted no run of the partition: the partition's release run had been
-  written to its own folder (build/signoff/release_dpm_chan) rather than the
-  partition's sign-off folder, which the top reads. `make release` now runs
-  the partition's release there first. That is not yet confirmed by a run.
+- `make release` has not yet run to its end as one command: R021 stopped it
+  after its `make signoff` part and ran the same release bars by hand, to
+  end inside the session.
+- Flat timing of the ECO revision passes with +0.011 ns at ss_100C_1v60 on a
+  path inside channel 1 (u_rx word count to u_ring pos[11]), against +0.221
+  ns in the partition alone and +0.108 ns flat on the base; the cause is not
+  yet examined.
 - Mutants of the partition: 31 (u_rx.stage_valid never reset) survives every
   bench, because the inbound stage clears at the first clock edge inside
   every legal core reset and reaches no port before it. 101 (the ring's busy
   term stuck at 1, which keeps its clock gate open) and 103 (stall never
   reset) show only inside the design, which the sign-off does not let the
   main bench reach; the extra bench catches both, and 91, but it does not
-  count at a release. The release bars still pass (main bench 29 of 30, and
-  17 of 20 in control logic). At the top, 93 and 106 survived in R020 because
-  their proofs did not finish in time; earlier runs proved them equivalent.
-- The rtl check proves 74 of 13,979 compare points (76 of 13,962 in ECO A)
-  only by random simulation.
+  count at a release. The release bars pass (main bench 29 of 30, and 18 of
+  20 in control logic, R021). At the top, 93 and 106 survive because their proofs
+  do not finish in time; earlier runs proved them equivalent.
+- The rtl check leaves 76 of 13,944 compare points of the top (76 of 13,962
+  in ECO A, 74 of 13,979 in the ECO revision) to 20,000 cycles of random
+  simulation rather than a proof (R021).
 - Four logic cells of the APB slave and the order queue lie inside channel
   keep-outs at the channel mouths after the repair round (macros-final lists
   them). The placement-stage rule holds.
-- The top's LEF carries no antenna areas on its pins, because pin_antenna.py
-  stops on the unread apb_pwdata inputs.
+- The ECO round extracts the routed top once in its own session to size the
+  routed paths, and an extraction rewrites the wires it measures (it broke
+  the next round's routing when it came last, see R021); sign-off's DRC, LVS
+  and routing checks judge each result. Its antenna buffers are collected by
+  name, so round B also frees round A's antenna buffers for legalisation
+  (none moved in R021).
 
 ## Hand-off views
 
@@ -87,8 +89,9 @@ Open work:
 build/handoff/base and build/handoff/eco and checks each folder flat in sta
 (every endpoint constrained, every constraint matched, every file present and
 as in its manifest). It needs sign-off's extraction of every level under
-build/signoff. In R020 both folders passed their check (23 files each, commit
-a178e24). The integration datasheet (doc/integration.rst) describes them.
+build/signoff. The top's LEF carries the antenna areas of the cells on each
+pin's net; the 28 write data bits that the top leaves unread carry none.
+In R021 both folders passed their check (23 files each; the base's at commit 4be692e, the ECO revision's at 0e543d3, which gave it its own list of unread inputs). The integration datasheet (doc/integration.rst) describes them.
 
 ## Layout of the repository
 
@@ -117,14 +120,14 @@ needs rumur (`apt-get install rumur`), and the model tests need pytest, which
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test: bench and mutants through signoff, the bench on the ECO revision's RTL and the arbiter's unit check, the model tests, both levels placed, `signoff run --early` on each level, the floorplan, scan, supply and clock-gate checks with their fault tests |
+| `make test` | the CI test: bench and mutants through signoff, the bench on the ECO revision's RTL and the arbiter's unit check, the model tests, both levels placed, `signoff run --early` on each level, the floorplan, scan, supply and clock-gate checks with their fault tests, and the fault tests of the path triage and pin antenna scripts |
 | `make bench` | `signoff run signoff/dpm.toml --only lock,design,bench,coverage,mutants` |
 | `make model` | the Murphi models (about five minutes) |
 | `make place` | partition to clock tree and views, top to global placement |
 | `make chan-finish`, `make top-finish` | a level through routing, fill and GDS |
 | `make top-closure` | the top's repair round on the routed database (flow/scripts/closure_eco.tcl) against sign-off's extraction, to the final views and GDS of the flow variant closure, which sign-off judges; `make closure-round` runs the round alone on a routed top in build/ |
 | `make signoff` | both levels from a clean checkout to GDS and the top's repair round, `signoff run --record` on each level (the partition's while the top is built), ECO A and ECO B built beside the top's sign-off, then the project's own checks on the base (scan shift, four-state reset, flat timing and insertion, idle power, IR drop added, utilization, gated share flat, floorplan on the final top), ECO A's proof and bounds, the ECO revision's sign-off and the same own checks on it, side by side |
-| `make release` | `make signoff`, then `signoff run --release` on dpm_chan, dpm and dpm_eco on that build, side by side; every level must pass |
+| `make release` | `make signoff`, then `signoff run --release` on dpm_chan, then on dpm and dpm_eco side by side, on that build; every level must pass |
 | `make eco` | the ECO revision: eco/*.patch applied to copies of the sources in build/eco (both patches) and build/eco_a (ECO A alone), both synthesised; ECO A (eco/eco_a.tcl) on the repaired top in the flow variant eco_a, then ECO B (eco/eco_b.tcl) on its routed result in the flow variant eco, each round by flow/scripts/eco_round.tcl from its start's extraction at both corners |
 | `make eco-a-signoff` | `signoff run signoff/dpm_eco_a.toml --only logic,placement,bench,goals`: the database after ECO A against ECO A's RTL, its frozen items against the base, and its own bounds |
 | `make eco-signoff`, `make eco-checks` | `signoff run signoff/dpm_eco.toml --record` on the ECO revision (ECO B's bounds against ECO A's result), and the own checks on it with their rows in signoff/pending under eco- |

@@ -8,9 +8,9 @@ SHELL := /bin/bash
 
 FLOW_HOME ?= /opt/orfs/flow
 THREADS   ?= 8
+ROOT      := $(CURDIR)
 # signoff run on the top, beside the ECO revision's build
 SIGNOFF_THREADS ?= 7
-ROOT      := $(CURDIR)
 
 # Each flow runs its stages one at a time, also under make -j
 ORFS = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(THREADS)
@@ -26,7 +26,8 @@ TOP_RESULT  = $(TOP_WORK)/results/sky130hd/dpm/base
 
 .PHONY: all test bench model-test early floorplan-check gated-check model platform \
         chan-place chan-cts chan-abstract chan-finish top-synth top-floorplan top-place place \
-        top-cts top-route top-finish top-closure closure-round channel-check chan-signoff top-signoff signoff release triage triage-test antenna-test \
+        top-cts top-route top-finish top-closure closure-round channel-check chan-signoff top-signoff signoff release \
+        base-checks chan-release top-release triage triage-test antenna-test \
         floorplan-check clean
 
 all: place
@@ -214,50 +215,70 @@ top-signoff: top-closure chan-signoff
 	$(call verdict,dpm)
 	tail -3 $(VERDICTS)/dpm.log
 
-# The ECO revision is synthesised and built beside the top's sign-off,
-# from its own extraction of the repaired top. Then the base's own checks,
-# the proof of ECO A alone, the ECO revision's sign-off and its checks
-# that read only its database run side by side, and its other checks after.
+# The base's own checks, once the top is signed off
+# (pass or fail in build/verdicts/base_checks, so that make goes on)
+base-checks: top-signoff
+	OWN_JOBS=2 flow/scripts/own_checks.sh $(OWN_CHECKS) > $(VERDICTS)/own_checks.log 2>&1 \
+	  && echo pass > $(VERDICTS)/base_checks || echo fail > $(VERDICTS)/base_checks
+
+# A level under the release bars, on the build that make signoff made, into
+# a folder of its own so that the recorded run's folder stays: nothing may
+# be open, extra benches do not count, and the figures must lie within 2%
+# of runs/signoff.csv. A top's bars read the partition's recorded run.
+release_bar = signoff run signoff/$(1).toml --release -j $(2) --out $(ROOT)/build/signoff/release_$(1) \
+	  > $(VERDICTS)/release_$(1).log 2>&1 || true; $(call verdict,release_$(1))
+
+chan-release: chan-signoff
+	$(call release_bar,dpm_chan,4)
+
+top-release: top-signoff chan-signoff
+	$(call release_bar,dpm,4)
+
+# Both levels to GDS and the ECO revision on the top; each signed off, and
+# the project's own checks on base and ECO revision. The ECO rounds follow
+# the top's repair round, beside its sign-off and own checks and, in make
+# release, the release bars of partition and top. Then the ECO revision's
+# sign-off, its release bars in make release and the checks that read only
+# its database run side by side, and the checks that read its sign-off's
+# views after. arb-check copies the ECO sources again, which the ECO
+# revision's runs read, so it comes last.
 signoff:
 	rm -rf $(VERDICTS)
-	$(MAKE) --no-print-directory -j 3 chan-signoff top-signoff eco-round ECO_AFTER_TOP=1 VIEW_SOURCE=6_final
+	mkdir -p $(VERDICTS)
 	status=0; \
-	OWN_JOBS=2 flow/scripts/own_checks.sh $(OWN_CHECKS) > $(VERDICTS)/own_checks.log 2>&1 & checks=$$!; \
-	$(MAKE) --no-print-directory eco-a-signoff > $(VERDICTS)/eco_a_signoff.out 2>&1 & eco_a=$$!; \
+	$(MAKE) --no-print-directory -k -j 6 chan-signoff top-signoff eco-round base-checks eco-a-signoff \
+	  $(if $(RELEASE),chan-release top-release) ECO_AFTER_TOP=1 VIEW_SOURCE=6_final || status=1; \
+	cat $(VERDICTS)/own_checks.log $(VERDICTS)/dpm_eco_a.log 2>/dev/null | tail -40; \
 	$(MAKE) --no-print-directory eco-checks ECO_CHECKS="$(ECO_DB_CHECKS)" OWN_JOBS=2 \
 	  > $(VERDICTS)/eco_db_checks.log 2>&1 & eco_checks=$$!; \
+	$(if $(RELEASE),( $(call release_bar,dpm_eco,5) ) & eco_release=$$!;) \
 	$(MAKE) --no-print-directory eco-signoff ECO_BUILT=1 VIEW_SOURCE=6_final || status=1; \
-	wait $$checks || status=1; \
-	wait $$eco_a || status=1; \
+	$(MAKE) --no-print-directory eco-checks ECO_CHECKS="$(filter-out arb-check,$(ECO_VIEW_CHECKS))" OWN_JOBS=3 || status=1; \
 	wait $$eco_checks || status=1; \
-	cat $(VERDICTS)/own_checks.log $(VERDICTS)/eco_a_signoff.out $(VERDICTS)/eco_db_checks.log; \
-	$(MAKE) --no-print-directory eco-checks ECO_CHECKS="$(ECO_VIEW_CHECKS)" OWN_JOBS=3 || status=1; \
+	$(if $(RELEASE),wait $$eco_release || status=1;) \
+	cat $(VERDICTS)/eco_db_checks.log; \
+	$(MAKE) --no-print-directory eco-checks ECO_CHECKS="arb-check" OWN_JOBS=1 || status=1; \
+	echo "own checks of the base: $$(cat $(VERDICTS)/base_checks 2>/dev/null || echo missing)"; \
+	grep -qx pass $(VERDICTS)/base_checks || status=1; \
 	for level in dpm_chan dpm dpm_eco; do \
-	  echo "$$level: sign-off $$(cat $(VERDICTS)/$$level)"; \
+	  echo "$$level: sign-off $$(cat $(VERDICTS)/$$level 2>/dev/null || echo missing)"; \
 	  grep -qx pass $(VERDICTS)/$$level || status=1; \
 	done; \
-	echo "dpm_eco_a: sign-off $$(cat $(VERDICTS)/dpm_eco_a) (logic, placement, bench and goals only)"; \
+	echo "dpm_eco_a: sign-off $$(cat $(VERDICTS)/dpm_eco_a 2>/dev/null || echo missing) (logic, placement, bench and goals only)"; \
 	grep -qx partial $(VERDICTS)/dpm_eco_a || status=1; \
 	exit $$status
 
-# make signoff, then each level under the release bars on that build: the
-# figures must equal those just recorded, nothing may be open, and extra
-# benches do not count. The top's runs take the partition's verdict from its
-# own folder, where the partition's release run must stand, so the partition
-# goes first and the top and ECO revision follow side by side.
-release: signoff
-	signoff run signoff/dpm_chan.toml --release -j 8 > $(VERDICTS)/release_dpm_chan.log 2>&1 || true
-	for level in dpm:7 dpm_eco:7; do \
-	  name=$${level%:*}; \
-	  signoff run signoff/$$name.toml --release -j $${level#*:} > $(VERDICTS)/release_$$name.log 2>&1 & \
-	done; \
-	wait
+# make signoff with the release bars of each level on its build, each as
+# soon as that level's recorded run has ended. The run fails unless every
+# level gives SIGNOFF PASS under them, besides what make signoff asks.
+release:
 	status=0; \
+	$(MAKE) --no-print-directory signoff RELEASE=1 || status=1; \
 	for name in dpm_chan dpm dpm_eco; do \
-	  $(call verdict,release_$$name); \
-	  echo "$$name: release $$(cat $(VERDICTS)/release_$$name)"; \
+	  echo "$$name: release $$(cat $(VERDICTS)/release_$$name 2>/dev/null || echo missing)"; \
 	  grep -qx pass $(VERDICTS)/release_$$name || status=1; \
 	done; \
+	echo "make release: $$([ $$status = 0 ] && echo passed || echo failed)"; \
 	exit $$status
 
 # Near-critical paths of a sign-off run, for the run records

@@ -111,7 +111,9 @@ eco-signoff: $(if $(ECO_BUILT),,eco)
 # when every check that ran passed.
 ECO_A_THREADS ?= 3
 
-eco-a-signoff:
+# In make signoff (ECO_AFTER_TOP=1) it follows round A and the base's own
+# checks, beside round B
+eco-a-signoff: $(if $(ECO_AFTER_TOP),eco-round-a base-checks)
 	mkdir -p $(VERDICTS)
 	signoff run signoff/dpm_eco_a.toml --only logic,placement,bench,goals -j $(ECO_A_THREADS) --record \
 	  --out $(ROOT)/build/signoff/dpm_eco_a > $(VERDICTS)/dpm_eco_a.log 2>&1 || true

@@ -126,8 +126,8 @@ needs rumur (`apt-get install rumur`), and the model tests need pytest, which
 | `make place` | partition to clock tree and views, top to global placement |
 | `make chan-finish`, `make top-finish` | a level through routing, fill and GDS |
 | `make top-closure` | the top's repair round on the routed database (flow/scripts/closure_eco.tcl) against sign-off's extraction, to the final views and GDS of the flow variant closure, which sign-off judges; `make closure-round` runs the round alone on a routed top in build/ |
-| `make signoff` | both levels from a clean checkout to GDS and the top's repair round, `signoff run --record` on each level (the partition's while the top is built), ECO A and ECO B built beside the top's sign-off, then the project's own checks on the base (scan shift, four-state reset, flat timing and insertion, idle power, IR drop added, utilization, gated share flat, floorplan on the final top), ECO A's proof and bounds, the ECO revision's sign-off and the same own checks on it, side by side |
-| `make release` | `make signoff`, then `signoff run --release` on dpm_chan, then on dpm and dpm_eco side by side, on that build; every level must pass |
+| `make signoff` | both levels from a clean checkout to GDS and the top's repair round, `signoff run --record` on each level (the partition's while the top is built), ECO A and ECO B built beside the top's sign-off and the project's own checks on the base (scan shift, four-state reset, flat timing and insertion, idle power, IR drop added, utilization, gated share flat, floorplan on the final top), ECO A's proof and bounds beside ECO B, then the ECO revision's sign-off and the same own checks on it, at THREADS=8 for the flows (a run repeats exactly at a fixed count) |
+| `make release` | `make signoff` with `signoff run --release` on each level of that build, each into build/signoff/release_NAME as soon as the level's recorded run has ended (the partition's and the top's beside the ECO rounds, the ECO revision's beside its recorded run); every level must pass under the bars and every own check must pass |
 | `make eco` | the ECO revision: eco/*.patch applied to copies of the sources in build/eco (both patches) and build/eco_a (ECO A alone), both synthesised; ECO A (eco/eco_a.tcl) on the repaired top in the flow variant eco_a, then ECO B (eco/eco_b.tcl) on its routed result in the flow variant eco, each round by flow/scripts/eco_round.tcl from its start's extraction at both corners |
 | `make eco-a-signoff` | `signoff run signoff/dpm_eco_a.toml --only logic,placement,bench,goals`: the database after ECO A against ECO A's RTL, its frozen items against the base, and its own bounds |
 | `make eco-signoff`, `make eco-checks` | `signoff run signoff/dpm_eco.toml --record` on the ECO revision (ECO B's bounds against ECO A's result), and the own checks on it with their rows in signoff/pending under eco- |

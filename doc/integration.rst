@@ -451,3 +451,20 @@ bits apb_pwdata[31:4], which the block leaves unread, carry none. The top's GDS 
 its netlist and SPEF treat each copy as a macro. A flat timing or gate-level
 simulation of the block therefore reads the partition's netlist and SPEF for
 both u_chan0 and u_chan1, as flow/scripts/flat_load.tcl does.
+
+The Liberty views are timing models, and they are optimistic for paths that
+end inside the block. Each input's setup and hold requirement is a scalar,
+written for an ideal input edge, and it carries neither the late derate on
+the block's data path nor the early derate on its clock path, since a
+timing check takes no derate at the level that reads the view. The output
+arcs are delays and take the reader's derate. On the partition's lane_gnt
+input the scalar setup requirement is 2.16 ns (falling) and 2.27 ns
+(rising). The same path to u_ring pos[11], timed in the partition's netlist
+at ss_100C_1v60 (flow/scripts/view_setup_probe.tcl on R021's views), needs
+2.08 and 2.31 ns without the derates for an ideal edge, near the view's
+figures, but 2.28 and 2.52 ns with the derates, and 2.41 and 2.65 ns with
+the derates for the 0.29 ns edge that the top drives. The block's flat
+timing of the ECO revision finds +0.011 ns on this path, where the top's
+sign-off, which reads the partition's Liberty, finds +0.293 ns. The chip's
+sign-off timing should therefore read the block's netlists and SPEF, flat,
+and take the Liberty views for planning only.

@@ -57,10 +57,19 @@ Open work:
 - `make release` has not yet run to its end as one command: R021 stopped it
   after its `make signoff` part and ran the same release bars by hand, to
   end inside the session.
-- Flat timing of the ECO revision passes with +0.011 ns at ss_100C_1v60 on a
-  path inside channel 1 (u_rx word count to u_ring pos[11]), against +0.221
-  ns in the partition alone and +0.108 ns flat on the base; the cause is not
-  yet examined.
+- Flat timing of the ECO revision passes with only +0.011 ns at
+  ss_100C_1v60, on a path that leaves channel 1 on rx_level[3], runs through
+  ECO A's urgency terms in the arbiter (two antenna buffers, then
+  u_arb/eco_urgent_1_0 to eco_request_valid_2) and returns on lane_gnt to
+  u_ring pos[11]. Its falling grant reaches channel 1 9.17 ns after the
+  mean clock arrival at channel 1's registers (flat, 2.757 ns), where the
+  partition's constraints allow 8.6 ns. The top's sign-off gives the same path +0.293 ns, because the
+  partition's Liberty states lane_gnt's setup requirement as a scalar for
+  an ideal edge and without the OCV derates: 2.16 ns (falling), where the
+  netlist needs 2.41 ns with the derates and the top's 0.29 ns edge
+  (flow/scripts/view_setup_probe.tcl on R021's views).
+  The path has not been repaired, and the integration notes say that the
+  Liberty views are for planning only.
 - Mutants of the partition: 31 (u_rx.stage_valid never reset) survives every
   bench, because the inbound stage clears at the first clock edge inside
   every legal core reset and reaches no port before it. 101 (the ring's busy

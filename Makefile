@@ -248,7 +248,7 @@ signoff:
 	status=0; \
 	$(MAKE) --no-print-directory -k -j 6 chan-signoff top-signoff eco-round base-checks eco-a-signoff \
 	  $(if $(RELEASE),chan-release top-release) ECO_AFTER_TOP=1 VIEW_SOURCE=6_final || status=1; \
-	cat $(VERDICTS)/own_checks.log $(VERDICTS)/dpm_eco_a.log 2>/dev/null | tail -40; \
+	{ cat $(VERDICTS)/own_checks.log $(VERDICTS)/dpm_eco_a.log 2>/dev/null || true; } | tail -40; \
 	$(MAKE) --no-print-directory eco-checks ECO_CHECKS="$(ECO_DB_CHECKS)" OWN_JOBS=2 \
 	  > $(VERDICTS)/eco_db_checks.log 2>&1 & eco_checks=$$!; \
 	$(if $(RELEASE),( $(call release_bar,dpm_eco,5) ) & eco_release=$$!;) \

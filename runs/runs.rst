@@ -60,6 +60,10 @@ R021  dpm_chan                    GDS, SIGNOFF PASS     +0.22     0          +0.
 R021  dpm (repair round)          GDS, SIGNOFF PASS     +0.13     0          +0.15      0         0      313,018
 R021  dpm_eco_a (ECO A alone)     GDS, partial check    --        --         --         --        --     314,190
 R021  dpm_eco                     GDS, SIGNOFF PASS     +0.14     0          +0.15      --        0      314,658
+R022  dpm_chan                    GDS, SIGNOFF PASS     +0.22     0          +0.17      0         0      97,510
+R022  dpm (repair round)          GDS, SIGNOFF PASS     +0.13     0          +0.15      0         0      313,018
+R022  dpm_eco_a (ECO A alone)     GDS, partial check    --        --         --         --        --     314,190
+R022  dpm_eco                     GDS, SIGNOFF PASS     +0.14     0          +0.15      --        0      314,658
 ====  ==========================  ====================  ========  =========  =========  ========  =====  ===========
 
 A dash means the stage that gives the figure was not reached. R004's partition
@@ -92,7 +96,7 @@ ECO A and ECO B as rounds of their own, stage by stage in one build; ECO A's
 row is its check of logic, placement, bench and goals only. R021 is the release run:
 ``make release`` from a clean clone through its ``make signoff`` part, with
 the release bars run by hand on its build; its base is identical to R020's.
-Release 1.0 is commit 4be692e, signed off by R021. R006 and R007 were stopped after the third routing pass, too early
+R022 is ``make release`` as one command from a clean clone, release bars included; its databases are identical to R021's. Release 1.0 is commit f4fe75f, signed off by R022. R006 and R007 were stopped after the third routing pass, too early
 (R006 says why). R003's partition
 figures after its tree are the flow's report from before its post-tree repair
 (the repair did not exist yet); R003 explains them.
@@ -141,7 +145,7 @@ Overflow is the flow's global-routing report. Antenna nets are sign-off's count,
 top, where the flow's diode round gives it. The records give no overflow for the R012 and R013 rounds or
 the ECO revisions, no DRC count or area for those rounds and the R015 flow top, no hold for the R013
 round, and no antenna count for R019, although its sign-off passed the antenna check on the base and the
-ECO revision. R020's and R021's antenna figures are sign-off's passing antenna check. R021's base rows equal R020's (identical databases), so the burn-down table lists only its ECO revision. R017 has no row, since its databases are identical to those of R015.
+ECO revision. R020's and R021's antenna figures are sign-off's passing antenna check. R021's base rows equal R020's (identical databases), so the burn-down table lists only its ECO revision. R022 has no row, since its databases are identical to those of R021. R017 has no row, since its databases are identical to those of R015.
 
 The steps were as follows:
 

@@ -9,54 +9,48 @@ buffer, checks and generates a CRC-32 per sector, and returns completions in
 submission order. The channel port is hardened once as the partition `dpm_chan` and
 placed twice; everything else is the top level `dpm`.
 
-<img src="runs/images/r020_base_small.png" alt="Base revision of the top, routed, runs R020 and R021" width="480">
+<img src="runs/images/r020_base_small.png" alt="Base revision of the top, routed, runs R020 to R022" width="480">
 
 ## Status
 
-Release 1.0 is commit 4be692e, built and signed off by run R021 from a clean
-clone at THREADS=8. `make release` ran its `make signoff` part as one command:
-from the sources through both levels, the top's repair round, ECO A and ECO
-B, every sign-off with `--record` and every own check. Its release bars,
-`signoff run --release` on dpm_chan, dpm and dpm_eco, ran by hand on that
-build with the target's commands, beside the ECO revision's steps, so that
-they ended inside the session (runs/r021_release_run.rst says how). Every
-level gives SIGNOFF PASS under the release bars, and every own check passes
-on both revisions. The RTL is frozen at commit bc34d70. The base's databases
-are identical to R020's, so its figures are R020's and R021's alike.
+Release 1.0 is commit f4fe75f, built and signed off by run R022:
+`make release` as one command, from a clean clone at THREADS=8 with an empty
+HOME, in 5 h 21 min (06:34 to 11:55). It built both levels, the top's repair
+round, ECO A and ECO B, signed off every level with `--record`, ran every own
+check on both revisions and the release bars, `signoff run --release`, on
+dpm_chan, dpm and dpm_eco of that build. Every level gives SIGNOFF PASS under
+the release bars, every own check passes, and the lock check passes in the
+clone (runs/r022_release_run.rst). The RTL is frozen at commit bc34d70.
+f4fe75f differs from R021's 4be692e only in the Makefile's sign-off and
+release targets, and R022's databases are identical to R021's (the base's
+to R020's), so the figures below are R021's and R022's alike.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Sustained host rate, dual read | at least 0.95 beat per cycle | 0.9989 | bench run test=workload, R021 |
-| Mid-sector formatter stalls | none | 0 | bench run test=workload, R021 |
-| Size | about 36,000 cells (estimate) | 22,861 at the top and 8,518 in each partition copy at synthesis, 39,897 in all | sign-off size check, R021 |
-| Outline | die at most 6,240,000 um2 | 6,236,570 um2 (3092.8 x 2016.5 um); core 3072.3 x 1993.8 um, aspect 1.54 | sign-off figures, R021 |
-| Starting utilization | 44% | 44.04% | utilization.py, R021 |
-| Flops behind clock gates | at least 90% | 99.7% flat (7,533 of 7,552); 100% in the partition | gated_share.py, R021 |
-| Setup at ss_100C_1v60, 13.333 ns, OCV | met | partition +0.221 ns; top +0.133 ns after the repair round; flat +0.108 ns; ECO revision +0.139 ns | sign-off and flat_timing.tcl, R021 |
-| Hold at ss and ff | met | partition +0.169 ns; top +0.146 ns; flat +0.150 ns at ff_n40C_1v95; ECO revision +0.145 ns | sign-off and flat_timing.tcl, R021 |
-| Clock insertion delay, flat | at most 3.5 ns | 2.993 ns at ss (apb_pclk 2.214 ns), 1.112 ns at ff | flat_clock.tcl, R021 |
-| Routing congestion | no overflow, channels at most 60% | 0 overflow at 14.84% of the tracks | global route, R020 (same database in R021) |
-| Idle power over full-load power | at most 15% | 1.99% | idle_power.py, R021 |
-| Static IR drop per rail, both levels added | 2.5% (1.75% top, 0.75% partition) | VDD 0.221%, VSS 0.235% (top 0.213% and 0.224%, partition 0.008% and 0.012%), fed only at the met5 strap ends on the west and east edges | sign-off ir and ir_total.py, R021 |
-| DRC, LVS, antennas | clean | partition, base top and ECO revision clean (density not checked) | sign-off, R021 |
-| Scan shift, every chain | all chains shift | 16 of 16 flat, 2 of 2 partition, 16 of 16 top | scan-sim, R021 |
-| Control outputs after reset (four-state) | none unknown | 20 of 20 known | reset-sim, R021 |
-| Macros, partitions, pins on the final top | as placed | held on base and ECO revision | macros-final, R021 |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks; under --release 27 | R021 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, after the repair round; under --release 30 | R021 |
-| ECO A alone on the base | at most 150 cells added, 1% moved, equivalent to its RTL, clock tree frozen | 57 added, 0 removed, 19 resized, 8 moved (0.025%); equivalent to the RTL with ECO A's patch; clock tree unchanged but its 6 new flops | dpm_eco_a (logic, placement, bench, goals), R021 |
-| ECO B on ECO A's result | same | 23 added, 2 removed, 0 resized, 0 moved; clock tree unchanged but its 6 new flops | dpm_eco, R021 |
-| ECO revision sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (setup +0.139 ns, hold +0.145 ns, 314,658 um2, 97.8 mW); under --release 31 | R021 |
-
-The lock check is not applicable in the clone (the locked limits stand beside
-the working checkout only); run on the working checkout at 4be692e it passes
-on all three configurations.
+| Sustained host rate, dual read | at least 0.95 beat per cycle | 0.9989 | bench run test=workload, R021 and R022 |
+| Mid-sector formatter stalls | none | 0 | bench run test=workload, R021 and R022 |
+| Size | about 36,000 cells (estimate) | 22,861 at the top and 8,518 in each partition copy at synthesis, 39,897 in all | sign-off size check, R021 and R022 |
+| Outline | die at most 6,240,000 um2 | 6,236,570 um2 (3092.8 x 2016.5 um); core 3072.3 x 1993.8 um, aspect 1.54 | sign-off figures, R021 and R022 |
+| Starting utilization | 44% | 44.04% | utilization.py, R021 and R022 |
+| Flops behind clock gates | at least 90% | 99.7% flat (7,533 of 7,552); 100% in the partition | gated_share.py, R021 and R022 |
+| Setup at ss_100C_1v60, 13.333 ns, OCV | met | partition +0.221 ns; top +0.133 ns after the repair round; flat +0.108 ns; ECO revision +0.139 ns | sign-off and flat_timing.tcl, R021 and R022 |
+| Hold at ss and ff | met | partition +0.169 ns; top +0.146 ns; flat +0.150 ns at ff_n40C_1v95; ECO revision +0.145 ns | sign-off and flat_timing.tcl, R021 and R022 |
+| Clock insertion delay, flat | at most 3.5 ns | 2.993 ns at ss (apb_pclk 2.214 ns), 1.112 ns at ff | flat_clock.tcl, R021 and R022 |
+| Routing congestion | no overflow, channels at most 60% | 0 overflow at 14.84% of the tracks | global route, R020 (same database in R021 and R022) |
+| Idle power over full-load power | at most 15% | 1.99% | idle_power.py, R021 and R022 |
+| Static IR drop per rail, both levels added | 2.5% (1.75% top, 0.75% partition) | VDD 0.221%, VSS 0.235% (top 0.213% and 0.224%, partition 0.008% and 0.012%), fed only at the met5 strap ends on the west and east edges | sign-off ir and ir_total.py, R021 and R022 |
+| DRC, LVS, antennas | clean | partition, base top and ECO revision clean (density not checked) | sign-off, R021 and R022 |
+| Scan shift, every chain | all chains shift | 16 of 16 flat, 2 of 2 partition, 16 of 16 top | scan-sim, R021 and R022 |
+| Control outputs after reset (four-state) | none unknown | 20 of 20 known | reset-sim, R021 and R022 |
+| Macros, partitions, pins on the final top | as placed | held on base and ECO revision | macros-final, R021 and R022 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks; under --release 28 | R022 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, after the repair round; under --release 31 | R022 |
+| ECO A alone on the base | at most 150 cells added, 1% moved, equivalent to its RTL, clock tree frozen | 57 added, 0 removed, 19 resized, 8 moved (0.025%); equivalent to the RTL with ECO A's patch; clock tree unchanged but its 6 new flops | dpm_eco_a (logic, placement, bench, goals), R021 and R022 |
+| ECO B on ECO A's result | same | 23 added, 2 removed, 0 resized, 0 moved; clock tree unchanged but its 6 new flops | dpm_eco, R021 and R022 |
+| ECO revision sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks (setup +0.139 ns, hold +0.145 ns, 314,658 um2, 97.8 mW); under --release 32 | R022 |
 
 Open work:
 
-- `make release` has not yet run to its end as one command: R021 stopped it
-  after its `make signoff` part and ran the same release bars by hand, to
-  end inside the session.
 - Flat timing of the ECO revision passes with only +0.011 ns at
   ss_100C_1v60, on a path that leaves channel 1 on rx_level[3], runs through
   ECO A's urgency terms in the arbiter (two antenna buffers, then

@@ -59,11 +59,14 @@ source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 
 set formatter_in  [get_ports {rx_valid rx_data* rx_last tx_ready}]
-set formatter_out [get_ports {rx_ready tx_valid tx_data* tx_last}]
+set formatter_out [get_ports {tx_valid tx_data* tx_last}]
+set ready_out     [get_ports {rx_ready}]
 set status_in     [get_ports {stat_valid stat_error}]
-set part_in       [get_ports {part_valid part_write part_count* part_entry* rst_n}]
+set part_in       [get_ports {part_valid rst_n}]
+set entry_in      [get_ports {part_write part_count* part_entry*}]
 set grant_in      [get_ports {lane_gnt}]
-set center_in     [get_ports {lane_rvalid lane_rdata* ring_host_done* hold scan_en}]
+set center_in     [get_ports {lane_rvalid lane_rdata* ring_host_done* scan_en}]
+set hold_in       [get_ports {hold}]
 set chain_in      [get_ports {scan_in*}]
 set register_out  [get_ports {part_ready lane_req_* ring_chan_done* evt_* rx_level* stall idle scan_out*}]
 
@@ -73,19 +76,29 @@ set register_out  [get_ports {part_ready lane_req_* ring_chan_done* evt_* rx_lev
 # path from the die pin has left.
 if {$mode eq "shift"} {
   # The top's 10 ns plus the run from the die edge, in a 40 ns period
-  set every_in  [get_ports -filter "direction == input" {rx_* tx_* stat_* part_* lane_* ring_* hold rst_n scan_en scan_in*}]
+  set every_in  [get_ports -filter "direction == input" {rx_* tx_* stat_* part_* lane_* ring_* hold scan_en scan_in*}]
   set every_out [get_ports -filter "direction == output" {rx_* tx_* part_* lane_* ring_* evt_* rx_level* stall idle scan_out*}]
   set_input_delay  {*}$core_clock -max 13.0 $every_in
   set_input_delay  {*}$core_clock -min 0.0  $every_in
   set_output_delay {*}$core_clock -max 13.0 $every_out
-  set_output_delay {*}$core_clock -min 0.0  $every_out
+  set_output_delay {*}$core_clock -min -0.2 $every_out
   set_input_delay  {*}$core_clock -min 0.1  $chain_in
+
+  # The core reset crosses the top's reset tree from its die pin
+  set_input_delay  {*}$core_clock -max 15.2 [get_ports rst_n]
+  set_input_delay  {*}$core_clock -min 0.0  [get_ports rst_n]
 } else {
-  # Formatter and status pins: the top's budget plus the run from the die edge
-  set_input_delay  {*}$core_clock -max 5.6  $formatter_in
-  set_input_delay  {*}$core_clock -min 0.0  $formatter_in
-  set_output_delay {*}$core_clock -max 5.6  $formatter_out
-  set_output_delay {*}$core_clock -min 0.0  $formatter_out
+  # Formatter pins: the top's budget plus the run from the die edge through
+  # the port buffer, with the top's own clock arrival after this level's
+  set_input_delay  {*}$core_clock -max 6.4  $formatter_in
+  set_input_delay  {*}$core_clock -min -0.1 $formatter_in
+  set_output_delay {*}$core_clock -max 6.3  $formatter_out
+  set_output_delay {*}$core_clock -min -0.2 $formatter_out
+
+  # rx_ready is the ready register gated by hold, so hold's 4.0 ns and this
+  # share one cycle with the gate
+  set_output_delay {*}$core_clock -max 5.9  $ready_out
+  set_output_delay {*}$core_clock -min -0.2 $ready_out
   # Status paths end at the ring clock gate, which the partition's timing view
   # leaves out, so only this budget protects them. It also covers the late and
   # early derates on the top's clock tree ahead of the partition pin (0.13 ns).
@@ -94,7 +107,7 @@ if {$mode eq "shift"} {
 
   # Every other output leaves a register; the top takes the rest of the cycle
   set_output_delay {*}$core_clock -max 10.9 $register_out
-  set_output_delay {*}$core_clock -min 0.0  $register_out
+  set_output_delay {*}$core_clock -min -0.2 $register_out
 
   # The grant returns from the arbiter across the die in the request's cycle
   set_input_delay  {*}$core_clock -max 8.6  $grant_in
@@ -102,11 +115,18 @@ if {$mode eq "shift"} {
 
   set_input_delay  {*}$core_clock -max 5.0  $part_in
   set_input_delay  {*}$core_clock -min 0.0  $part_in
+
+  # Part entry and count come from the split queue's head through its read
+  # multiplexer, 1.5 mm away
+  set_input_delay  {*}$core_clock -max 7.0  $entry_in
+  set_input_delay  {*}$core_clock -min 0.0  $entry_in
   set_input_delay  {*}$core_clock -max 4.5  $center_in
   set_input_delay  {*}$core_clock -min 0.0  $center_in
+  set_input_delay  {*}$core_clock -max 4.0  $hold_in
+  set_input_delay  {*}$core_clock -min 0.0  $hold_in
 
-  # Chain inputs: the top's 10 ns and 0.5 ns from its die pin beside the
+  # Chain inputs: the top's 10 ns and 1.4 ns from its die pin beside the
   # partition, so that the first scan flop takes what the top leaves
-  set_input_delay  {*}$core_clock -max 10.5 $chain_in
+  set_input_delay  {*}$core_clock -max 11.4 $chain_in
   set_input_delay  {*}$core_clock -min 0.1  $chain_in
 }

@@ -793,49 +793,74 @@ margin over the typical view's 0.5 ns. The half cycle leaves 6.3 ns.
 9.4 Partition port budgets
 --------------------------
 
-dpm_chan is timed at its own level against its own mean register clock arrival,
-which the balanced top tree makes equal to the top's. Every partition output is
-driven from a register, except rx_ready, which is its register gated by the
-hold input. The budgets split each path of section 9.3 between the
-two levels, as in the following table, where the partition's share is the
-period less the delay and the 0.4 ns uncertainty.
+dpm_chan is timed at its own level against its own mean register clock arrival.
+Every partition output is driven from a register, except rx_ready, which is its
+register gated by the hold input. The budgets split each path of section 9.3
+between the two levels, as in the following table, where the partition's share
+is the period less the delay and the 0.4 ns uncertainty. Where a row gives a
+flat figure, the budget was set from the time that the routed top of run R022
+took at ss_100C_1v60 (``make budget-check``, run R023), with about 0.3 ns to
+spare.
 
 =======================================  =====  ========  =========  ===================================================
 Ports                                    Dir    Delay     Partition  Derivation
 =======================================  =====  ========  =========  ===================================================
-rx_valid, rx_data, rx_last, tx_ready     in     5.6 ns    7.3 ns     Top budget 5.3 ns plus 0.3 ns from the die edge
-rx_ready, tx_valid, tx_data, tx_last     out    5.6 ns    7.3 ns     As above
+rx_valid, rx_data, rx_last, tx_ready     in     6.4 ns    6.5 ns     Top budget 5.3 ns, port buffer and wire, 6.11 ns flat
+tx_valid, tx_data, tx_last               out    6.3 ns    6.6 ns     As above, 5.95 ns flat
+rx_ready                                 out    5.9 ns    7.0 ns     Ready register gated by hold, 5.52 ns flat
 stat_valid, stat_error                   in     6.6 ns    6.3 ns     Top budget 6.0 ns, 0.3 ns from the die edge, 0.3 ns
 lane_req_*                               out    10.9 ns   2.0 ns     Request register at the pin
 lane_gnt                                 in     8.6 ns    4.3 ns     2.0 ns out, 6.6 ns to the arbiter and back
 lane_rvalid, lane_rdata                  in     4.5 ns    8.4 ns     Crossbar register 1.3 mm away
 ring_chan_done                           out    10.9 ns   2.0 ns     Registered
 ring_host_done                           in     4.5 ns    8.4 ns     Host lane register 1.3 mm away
-part_* but part_ready                    in     5.0 ns    7.9 ns     Splitter queue head 1.5 mm away, self-test hold
+part_valid                               in     5.0 ns    7.9 ns     Splitter queue head 1.5 mm away
+part_entry, part_count, part_write       in     7.0 ns    5.9 ns     Queue head through its read multiplexer, 6.56 ns flat
 part_ready                               out    10.9 ns   2.0 ns     Registered
 evt_*, rx_level, stall, idle             out    10.9 ns   2.0 ns     Registered
-hold                                     in     4.5 ns    8.4 ns     Self-test register at the center
-rst_n                                    in     5.0 ns    7.9 ns     Synchronized reset, top reset tree
-scan_in (func)                           in     10.5 ns   2.4 ns     Top budget 10 ns plus 0.5 ns from the pin beside it
+hold                                     in     4.0 ns    8.9 ns     Self-test register at the center, 2.41 ns flat
+rst_n (func)                             in     5.0 ns    7.9 ns     Synchronized reset, top reset tree
+scan_in (func)                           in     11.4 ns   1.5 ns     Top budget 10 ns, port buffer beside it, 10.90 ns flat
 scan_out (func)                          out    10.9 ns   2.0 ns     Registered, pin beside the partition
 scan_in, scan_out, scan_en (shift)       both   13.0 ns   26.6 ns    Top budget 10 ns plus 3 ns of wire, 40 ns period
+rst_n (shift)                            in     15.2 ns   24.4 ns    Top budget 10 ns and the reset tree, 14.82 ns flat
 =======================================  =====  ========  =========  ===================================================
+
+The formatter, part entry and chain budgets of the first release (5.6, 5.0 and
+10.5 ns) left out the top's port buffers, the derates on the top's paths and
+the top's own mean clock arrival, which lies about 0.1 ns after the partition's.
+The routed top then used up to 1.56 ns more than they allowed, which flat timing
+did not show because the partition had the time to spare (run R023).
 
 In the lane loop, the partition's 2.0 ns out, the top's 6.6 ns and the
 partition's 4.3 ns in add up to the 12.9 ns that the cycle leaves after
 uncertainty. The top's 6.6 ns covers about 2.3 mm of wire and the arbiter,
-estimated at 5.0 ns. All minimum delays are 0 ns except that of scan_in, which
+estimated at 5.0 ns. Minimum input delays are 0 ns except that of scan_in, which
 is 0.1 ns in both modes: the top's port buffer ahead of the partition pin takes
 at least that at the fast corner. With 0 ns, hold repair put 1.3 ns (slow
 corner) of delay cells on each chain input, more than the functional path from
-the die pin has left.
+the die pin has left. The formatter inputs carry -0.1 ns, and every output a
+minimum output delay of -0.2 ns, so that it holds its value 0.2 ns past the
+partition's mean clock. The top's light loads on the output buffers and its
+capturing registers, clocked up to 0.05 ns after the partition's mean, needed
+up to 0.14 ns more than 0 ns (run R023).
 
 The status inputs carry 0.3 ns more than the top's share. Their paths end at
-the ring clock gate's enable, which the partition's timing view leaves out, so
-the partition's own budget must hold them. The late and early derates on the
-top's 1.4 ns of clock tree ahead of the partition pin differ by 0.13 ns, which
-a budget against the partition's own clock cannot see (run R014: flat timing
--0.027 ns into channel 1's ring clock gate at 6.3 ns).
+the ring clock gate's enable, which the flow's timing view of the partition
+leaves out, so the partition's own budget must hold them. The late and early
+derates on the top's 1.4 ns of clock tree ahead of the partition pin differ by
+0.13 ns, which a budget against the partition's own clock cannot see (run R014:
+flat timing -0.027 ns into channel 1's ring clock gate at 6.3 ns).
+
+Nothing in sign-off compares the two levels' budgets, so ``make budget-check``
+does it on the routed design. It times both levels flat, in func and shift
+modes, setup at ss_100C_1v60 and hold at ff_n40C_1v95, and for every pin of
+both partition copies compares the arrival at an input, or the time that the
+top needs after an output, with what these constraints allow, counted from the
+copy's mean register clock arrival as the partition counts it. It fails on any
+pin that the top uses beyond its budget. The ECO rounds time the partition by a
+view whose input setup arcs state these budgets (section 12.1), so that their
+repair holds them too.
 
 9.5 Crossings and exceptions
 ----------------------------
@@ -1164,8 +1189,13 @@ arbiter logic rather than between the lane and the arbiter, and it taps the
 lane's bank and request where they reach the arbiter, behind the repeaters
 of the base. The channel's urgent request is one AND-OR stage (a32o) from the
 level bits, because the partition's status pins reach the arbiter about as
-late as the host lanes' requests. The count logic is placed beside the count
-flops. The CHAN_STATUS decode takes address bits that lie up to 0.5 mm apart,
+late as the host lanes' requests. Channel 1's level bits are taken behind the
+base repeaters that carry them 1 mm toward the register block, which take
+buf_8, and not at the partition pin, whose output already drives 44 loads
+inside the partition. The arbiter lies beside channel 0, so channel 1's grant
+crosses 1.8 mm back on two repeaters. The grant's output NAND of each channel
+takes nand2_8 and its repeaters buf_12, because the hold terms lengthen every
+path that ends there. The count logic is placed beside the count flops. The CHAN_STATUS decode takes address bits that lie up to 0.5 mm apart,
 so its cells are OR gates and ANDs with an inverted input, whose outputs are
 buffered.
 
@@ -1173,7 +1203,14 @@ Every new cell is sized for the wire and loads on its output. Each logic cell
 on a path through new cells with less than 0.4 ns of setup slack then takes
 the next drive strength of its kind, base cells included; the nets that the
 ECO left alone are timed with sign-off's parasitics and the new ones are
-estimated from placement. Only new and resized cells are placed, every other
+estimated from placement. The rounds time the partition copies with a view
+whose input setup arcs and clock-to-output delays state the budgets of
+section 9.4 (flow/scripts/budget_view.py), so that a path through the ECO is
+sized until it keeps the budgets of the partition pins that it crosses. In the
+first release the rounds timed the partition with its flow view, and channel
+1's grant path, lengthened by the hold terms, met timing only because the
+partition had time to spare behind its pin: it arrived about 0.3 ns past its
+8.6 ns budget (runs R022 and R023). Only new and resized cells are placed, every other
 cell is locked in legalisation, and only the nets whose pins changed are
 routed again. The placement estimate of a routed net that gains pins reads far
 low (30 fF against 191 fF on the host lane's bank repeater in run R016), so

@@ -9,10 +9,13 @@ patience = 4
 
 # The repair round's result; the flow's own routed top is judged with
 # -D results=build/dpm/results/sky130hd/dpm/base, and a stage's database
-# while working with -D stage=4_1_cts as well
+# while working with -D stage=4_1_cts as well. The partition is timed by
+# its sign-off views (make chan-views); before the partition is signed
+# off, -D views=build/dpm_chan/abstract gives the flow's views instead.
 [vars]
 results = "build/dpm/results/sky130hd/dpm/closure"
 stage   = "6_final"
+views   = "build/dpm_chan/views"
 
 [files]
 synth = "$results/1_2_yosys.v"

@@ -10,6 +10,7 @@ patience = 4
 # The flow variant eco; a copy elsewhere is judged with -D results=...
 [vars]
 results = "build/dpm/results/sky130hd/dpm/eco"
+views   = "build/dpm_chan/views"
 
 [files]
 synth = "$results/1_2_yosys.v"

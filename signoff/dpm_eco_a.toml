@@ -12,6 +12,7 @@ patience = 4
 
 [vars]
 results = "build/dpm/results/sky130hd/dpm/eco_a"
+views   = "build/dpm_chan/views"
 
 [files]
 synth = "$results/1_2_yosys.v"

@@ -16,7 +16,7 @@ model = ["tb/sram_model.sv"]
 name = "dpm_chan"
 lef  = "build/dpm_chan/abstract/dpm_chan.lef"
 gds  = "build/dpm_chan/results/sky130hd/dpm_chan/base/6_final.gds"
-lib  = { slow = "build/dpm_chan/abstract/dpm_chan_slow.lib", fast = "build/dpm_chan/abstract/dpm_chan_fast.lib", typical = "build/dpm_chan/abstract/dpm_chan_typ.lib" }
+lib  = { slow = "$views/dpm_chan_slow.lib", fast = "$views/dpm_chan_fast.lib", typical = "$views/dpm_chan_typ.lib" }
 
 # ------------------------------------------------------------------
 # Modes

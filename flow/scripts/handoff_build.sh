@@ -105,18 +105,21 @@ for corner in $corners; do
   made_from "dpm_chan/dpm_chan_$corner.spef" "$chan_parasitics/$corner.spef"
 done
 
-# Timing models, from the functional constraints without a driving cell
-sed '/^\s*set_driving_cell/d' "$root/constraints/dpm_chan.sdc" > "$logs/dpm_chan_model.sdc"
-sessions=()
-for corner in $corners; do
-  mkdir -p "$logs/dpm_chan_$corner"
-  sessions+=("$logs/dpm_chan_$corner.log|DPM_MODE=func LIBS='$kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib' \
-    ODB=$chan_result/6_final.odb SPEF=$part/dpm_chan_$corner.spef SDC=$logs/dpm_chan_model.sdc CORNER=$corner \
-    WORK=$logs/dpm_chan_$corner OUT=$part/dpm_chan_$corner.lib $openroad $scripts/handoff_liberty.tcl")
-  made_from "dpm_chan/dpm_chan_$corner.lib" "$chan_result/6_final.odb" "$chan_parasitics/$corner.spef" \
+# Timing models: sign-off's views of the partition (flow/views.mk), from the
+# netlist and extraction that sign-off timed, with the corner in the
+# library's name
+chan_signoff=$(dirname "$chan_parasitics")
+make --no-print-directory -s -f "$root/flow/views.mk" chan-views VIEWS_OUT="$logs/views" \
+  VIEWS_NETLIST="$chan_signoff/layout/final.v" VIEWS_PARASITICS="$chan_parasitics" \
+  > "$logs/dpm_chan_views.log" 2>&1 || { tail -5 "$logs/dpm_chan_views.log"; fail "partition views"; }
+for view in slow:ss_100C_1v60 fast:ff_n40C_1v95 typ:tt_025C_1v80; do
+  sed "s/^library (dpm_chan) {/library (dpm_chan_${view#*:}) {/" "$logs/views/dpm_chan_${view%%:*}.lib" \
+    > "$part/dpm_chan_${view#*:}.lib"
+  grep -q "^library (dpm_chan_${view#*:}) {" "$part/dpm_chan_${view#*:}.lib" || fail "library name of the ${view%%:*} view"
+  made_from "dpm_chan/dpm_chan_${view#*:}.lib" "$chan_signoff/layout/final.v" "$chan_parasitics/${view#*:}.spef" \
     constraints/dpm_chan.sdc
 done
-run_sessions
+sessions=()
 
 # ------------------------------------------------------------------
 # Top views

@@ -27,7 +27,7 @@ TOP_RESULT  = $(TOP_WORK)/results/sky130hd/dpm/base
 .PHONY: all test bench model-test early floorplan-check gated-check model platform \
         chan-place chan-cts chan-abstract chan-finish top-synth top-floorplan top-place place \
         top-cts top-route top-finish top-closure closure-round channel-check chan-signoff top-signoff signoff release \
-        base-checks chan-release top-release triage triage-test antenna-test \
+        base-checks chan-release top-release chan-signoff-views triage triage-test antenna-test \
         floorplan-check clean
 
 all: place
@@ -39,8 +39,9 @@ all: place
 # The CI test command
 test: bench eco-bench arb-check model-test early floorplan-check gated-check triage-test antenna-test
 
-# Before routing, the top's checks read the flow's own results
-TOP_BASE = -D results=build/dpm/results/sky130hd/dpm/base
+# Before routing, the top's checks read the flow's own results, and the
+# partition's planning views in place of sign-off's (make chan-views)
+TOP_BASE = -D results=build/dpm/results/sky130hd/dpm/base -D views=build/dpm_chan/abstract
 
 bench:
 	signoff run signoff/dpm.toml $(TOP_BASE) --only lock,design,bench,coverage,mutants
@@ -193,7 +194,8 @@ closure-round:
 # level's verdict other than SIGNOFF PASS is recorded and the run goes on,
 # so that every check reports. Each run writes its figures to
 # runs/signoff.csv, to be committed with the run's record.
-OWN_CHECKS = scan-sim reset-sim flat-timing flat-clock idle-power ir-total utilization gated-flat macros-final
+OWN_CHECKS = scan-sim reset-sim flat-timing budget-check view-compare flat-clock idle-power ir-total utilization \
+             gated-flat macros-final
 VERDICTS   = $(ROOT)/build/verdicts
 
 
@@ -209,7 +211,12 @@ chan-signoff: chan-finish
 	$(call verdict,dpm_chan)
 	tail -3 $(VERDICTS)/dpm_chan.log
 
-top-signoff: top-closure chan-signoff
+# The partition's sign-off views, from its sign-off extraction; the top's
+# and the ECO revision's sign-off read them
+chan-signoff-views: chan-signoff
+	$(MAKE) --no-print-directory chan-views
+
+top-signoff: top-closure chan-signoff chan-signoff-views
 	mkdir -p $(VERDICTS)
 	signoff run signoff/dpm.toml -j $(SIGNOFF_THREADS) --record > $(VERDICTS)/dpm.log 2>&1 || true
 	$(call verdict,dpm)
@@ -300,6 +307,8 @@ include flow/flat.mk
 include flow/targets.mk
 include flow/eco.mk
 include flow/handoff.mk
+include flow/views.mk
+include flow/compare.mk
 
 # Tracks used in the channels between banks, from a global route of the top
 # (outside CI, which stops at global placement)

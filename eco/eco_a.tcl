@@ -69,6 +69,58 @@ proc at_source {net} {
   return $net
 }
 
+# A channel's level bit as it reaches the register block, behind the
+# repeaters that carry it from the partition pin. Channel 1's bits cross
+# 1.8 mm of the die; tapped at the pin, in R021 and R022 they reached the
+# urgency terms over an unbuffered branch from a partition output that
+# already drives 44 loads inside, and that path brought channel 1's grant
+# 0.57 ns past the partition's budget.
+proc level_bit {chan bit} {
+  set net [channel_pin $chan "rx_level\[$bit\]"]
+  while 1 {
+    set repeaters {}
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[$iterm isInputSignal] && [regexp {__buf_[0-9]+$} $master]} {
+        lappend repeaters [$iterm getInst]
+      }
+    }
+    if {[llength $repeaters] != 1} {
+      return $net
+    }
+    set repeater [eco_resize [lindex $repeaters 0] 8]
+    set net [[$repeater findITerm X] getNet]
+  }
+}
+
+# ------------------------------------------------------------------
+# Grant back to the channels
+# ------------------------------------------------------------------
+
+# The arbiter sits by channel 0, and channel 1's grant crosses 1.8 mm on
+# two buf_4 repeaters. ECO A's hold terms add three stages ahead of it,
+# so the grant's driver and repeaters take larger sizes. STA on R022's
+# base with the same wires put the grant 0.6 ns earlier at channel 1.
+for {set chan 0} {$chan < 2} {incr chan} {
+  set net [channel_pin $chan lane_gnt]
+  while 1 {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      error "eco_a: channel $chan's grant has no driver"
+    }
+    set inst [$driver getInst]
+    if {![regexp {__buf_[0-9]+$} [[$inst getMaster] getName]]} {
+      break
+    }
+    eco_resize $inst 12
+    set net [[$inst findITerm A] getNet]
+  }
+  if {![string match u_arb/* [$inst getName]] || ![regexp {__nand2_[0-9]+$} [[$inst getMaster] getName]]} {
+    error "eco_a: channel $chan's grant comes from [$inst getName], not from the arbiter's output NAND"
+  }
+  eco_resize $inst 8
+}
+
 # ------------------------------------------------------------------
 # Urgent channels
 # ------------------------------------------------------------------
@@ -78,7 +130,7 @@ proc at_source {net} {
 # 1.6 mm of wire, and one such net broke the antenna rule in R015's trial.
 eco_anchor_at [list [$reference findITerm Q]]
 for {set chan 0} {$chan < 2} {incr chan} {
-  set level [lmap bit {2 3 4} {channel_pin $chan "rx_level\[$bit\]"}]
+  set level [lmap bit {2 3 4} {level_bit $chan $bit}]
   set count [lmap bit {0 1 2} {eco_new_net "u_arb/priority_count\[[expr {3 * $chan + $bit}]\]"}]
 
   # Level of 12 or more, and fewer than 4 priority grants, in one AND-OR

@@ -21,7 +21,7 @@ ECO_A_WORK   = $(ROOT)/build/eco_a
 ECO_A_RESULT = $(TOP_WORK)/results/sky130hd/dpm/eco_a
 ECO_A_RTL    = $(filter-out $(ECO_A_WORK)/rtl/dpm_chan%, $(sort $(wildcard $(ECO_A_WORK)/rtl/*.sv)))
 
-.PHONY: eco-sources eco-synth eco-base-spef eco-round eco-round-a eco-round-b eco-step eco eco-a-signoff eco-signoff eco-checks eco-bench arb-check
+.PHONY: eco-sources eco-synth eco-base-spef eco-budget-view eco-round eco-round-a eco-round-b eco-step eco eco-a-signoff eco-signoff eco-checks eco-bench arb-check
 
 eco-sources:
 	rm -rf $(ECO_WORK)/rtl $(ECO_WORK)/tb $(ECO_A_WORK)/rtl $(ECO_A_WORK)/tb
@@ -51,12 +51,28 @@ eco-base-spef: $(if $(ECO_AFTER_TOP),top-closure)
 	  openroad -no_init -exit -threads $(THREADS) flow/scripts/extract_corners.tcl > $(ECO_BASE_DIR)/extract_corners.log 2>&1 \
 	  || { tail -20 $(ECO_BASE_DIR)/extract_corners.log; exit 1; }
 
+# The partition's slow view with its input budgets as setup arcs and its
+# output budgets as the least clock-to-output delays (budget_view.py). The
+# rounds time the top with it, so that their repair holds each partition
+# pin to its budget, not only to the slack left inside the partition. In
+# R022 the grant reached channel 1 after its budget while the path still
+# met timing.
+ECO_BUDGET_DIR  = $(ECO_WORK)/budget_view
+ECO_BUDGET_VIEW = $(ECO_BUDGET_DIR)/dpm_chan_slow.lib
+
+eco-budget-view: $(if $(ECO_AFTER_TOP),top-synth)
+	mkdir -p $(ECO_BUDGET_DIR)
+	ODB=$(CHAN_RESULT)/6_final.odb SPEF=$(CHAN_RESULT)/6_final.spef LIB=$(SC_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib \
+	  OUT=$(ECO_BUDGET_DIR)/arrivals.txt openroad -no_init -exit flow/scripts/budget_view.tcl > $(ECO_BUDGET_DIR)/budget_view.log 2>&1 \
+	  || { tail -20 $(ECO_BUDGET_DIR)/budget_view.log; exit 1; }
+	python3 flow/scripts/budget_view.py $(CHAN_WORK)/abstract/dpm_chan_slow.lib $(ECO_BUDGET_DIR)/arrivals.txt 0.4 1.05 $(ECO_BUDGET_VIEW)
+
 # ECO A on a copy of the signed-off top's database, then ECO B on ECO A's
 # routed result. Round A extracts its result at both corners, for round B's
 # timing.
 eco-round: eco-round-a eco-round-b
 
-eco-round-a: eco-synth eco-base-spef
+eco-round-a: eco-synth eco-base-spef eco-budget-view
 	$(MAKE) --no-print-directory eco-step ECO_VARIANT=eco_a ECO_FROM=$(ECO_BASE_DIR) \
 	  ECO_SCRIPTS=$(ROOT)/eco/eco_a.tcl ECO_SPEF_DIR=$(ECO_BASE_DIR)/parasitics
 	ODB=$(ECO_A_RESULT)/6_final.odb OUT=$(ECO_A_RESULT)/parasitics \
@@ -78,13 +94,13 @@ eco-step:
 	rm -f $(ECO_STEP_RESULT)/no_access_pins.txt
 	for attempt in 1 2 3 4; do \
 	  if $(TOP_FLOW) FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(ROOT)/flow/scripts/eco_round.tcl \
-	       ECO_SCRIPTS="$(ECO_SCRIPTS)" ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
+	       ECO_SCRIPTS="$(ECO_SCRIPTS)" ECO_SPEF_DIR=$(ECO_SPEF_DIR) PARTITION_SLOW_LIB=$(ECO_BUDGET_VIEW) \
 	       RUN_LOG_NAME_STEM=6_0_eco run; then break; fi; \
 	  pins=$$(cat $(ECO_STEP_RESULT)/no_access_pins.txt 2>/dev/null | wc -l); \
 	  if [ $$pins -lt $$attempt ] || [ $$attempt = 4 ]; then exit 1; fi; \
 	done
 	cp $(ECO_STEP_RESULT)/6_1_fill.sdc $(ECO_STEP_RESULT)/6_final.sdc
-	$(TOP_FLOW) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+	$(TOP_FLOW) FLOW_VARIANT=$(ECO_VARIANT) PARTITION_SLOW_LIB=$(ECO_BUDGET_VIEW) do-6_report do-gds
 
 eco: eco-round
 
@@ -127,7 +143,7 @@ eco-a-signoff: $(if $(ECO_AFTER_TOP),eco-round-a base-checks)
 # netlist and extraction, and arb-check copies the ECO sources again,
 # which that sign-off reads.
 ECO_DB_CHECKS   = scan-sim reset-sim idle-power utilization gated-flat macros-final
-ECO_VIEW_CHECKS = flat-timing flat-clock ir-total arb-check
+ECO_VIEW_CHECKS = flat-timing budget-check view-compare flat-clock ir-total arb-check
 ECO_CHECKS     ?= $(ECO_DB_CHECKS) $(ECO_VIEW_CHECKS)
 
 eco-checks:

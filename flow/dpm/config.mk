@@ -21,7 +21,9 @@ export SDC_FILE      = $(PROJECT_ROOT)/constraints/dpm.sdc
 export ADDITIONAL_LEFS = $(SRAM_LEF) $(PARTITION_DIR)/dpm_chan.lef
 export ADDITIONAL_LIBS = $(SRAM_LIB) $(PARTITION_DIR)/dpm_chan_slow.lib
 export ADDITIONAL_GDS  = $(SRAM_GDS) $(PROJECT_ROOT)/build/dpm_chan/results/sky130hd/dpm_chan/base/6_final.gds
-SLOW_MACRO_LIBS = $(SRAM_LIB) $(PARTITION_DIR)/dpm_chan_slow.lib
+# The ECO rounds time the partition with its budgets (flow/eco.mk)
+PARTITION_SLOW_LIB ?= $(PARTITION_DIR)/dpm_chan_slow.lib
+SLOW_MACRO_LIBS = $(SRAM_LIB) $(PARTITION_SLOW_LIB)
 FAST_MACRO_LIBS = $(SRAM_LIB) $(PARTITION_DIR)/dpm_chan_fast.lib
 
 TYP_MACRO_LIBS  = $(SRAM_LIB) $(PARTITION_DIR)/dpm_chan_typ.lib

@@ -182,6 +182,33 @@ proc eco_flop {master name reference pins} {
   return $flop
 }
 
+# A base cell that an ECO script sizes up itself. It is legalised and
+# routed again with the new cells, and the repair below never shrinks it.
+set ::eco_resized [dict create]
+proc eco_resize {inst size} {
+  set name [[$inst getMaster] getName]
+  if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_([0-9]+)$} $name -> kind old]} {
+    error "eco: [$inst getName] ($name) has no drive strength"
+  }
+  if {$old >= $size} {
+    return $inst
+  }
+  set master [[ord::get_db] findMaster ${kind}_$size]
+  if {$master eq "NULL"} {
+    error "eco: no master ${kind}_$size"
+  }
+  $inst swapMaster $master
+  dict set ::eco_resized [$inst getName] $inst
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set ::eco_touched [$net getName] $net
+    }
+  }
+  puts "eco: [$inst getName] from $name to ${kind}_$size"
+  return $inst
+}
+
 # The output net of a new cell
 proc eco_out {inst} {
   foreach pin {X Y Q} {
@@ -404,6 +431,7 @@ set new_cells [dict create]
 foreach inst $::eco_cells {
   dict set new_cells [$inst getName] $inst
 }
+set new_cells [dict merge $new_cells $::eco_resized]
 legalise $new_cells
 
 # ------------------------------------------------------------------
@@ -536,7 +564,7 @@ proc upsize_paths {margin through} {
   return $resized
 }
 set eco_pins [get_pins -of_objects [get_cells [lmap inst $::eco_cells {sta_pattern [$inst getName]}]] -filter "direction == output"]
-set resized [upsize_paths 0.4 $eco_pins]
+set resized [dict merge $::eco_resized [upsize_paths 0.4 $eco_pins]]
 legalise [dict merge $new_cells $resized]
 
 report_worst_slack -max -digits 3

@@ -276,15 +276,21 @@ signoff:
 	exit $$status
 
 # make signoff with the release bars of each level on its build, each as
-# soon as that level's recorded run has ended. The run fails unless every
-# level gives SIGNOFF PASS under them, besides what make signoff asks.
+# soon as that level's recorded run has ended, then the hand-off views of
+# both revisions with their checks. The run fails unless every level gives
+# SIGNOFF PASS under the bars and both hand-off folders pass, besides what
+# make signoff asks.
 release:
 	status=0; \
 	$(MAKE) --no-print-directory signoff RELEASE=1 || status=1; \
+	$(MAKE) --no-print-directory handoff > $(VERDICTS)/handoff.log 2>&1 \
+	  && echo pass > $(VERDICTS)/handoff || { echo fail > $(VERDICTS)/handoff; status=1; }; \
+	tail -4 $(VERDICTS)/handoff.log; \
 	for name in dpm_chan dpm dpm_eco; do \
 	  echo "$$name: release $$(cat $(VERDICTS)/release_$$name 2>/dev/null || echo missing)"; \
 	  grep -qx pass $(VERDICTS)/release_$$name || status=1; \
 	done; \
+	echo "hand-off views: $$(cat $(VERDICTS)/handoff)"; \
 	echo "make release: $$([ $$status = 0 ] && echo passed || echo failed)"; \
 	exit $$status
 

@@ -83,9 +83,10 @@ if {$mode eq "shift"} {
   set_output_delay {*}$core_clock -max 13.0 $every_out
   set_output_delay {*}$core_clock -min -0.2 $every_out
   set_input_delay  {*}$core_clock -min 0.1  $chain_in
+  set_input_delay  {*}$core_clock -min -0.1 $formatter_in
 
   # The core reset crosses the top's reset tree from its die pin
-  set_input_delay  {*}$core_clock -max 15.2 [get_ports rst_n]
+  set_input_delay  {*}$core_clock -max 16.5 [get_ports rst_n]
   set_input_delay  {*}$core_clock -min 0.0  [get_ports rst_n]
 } else {
   # Formatter pins: the top's budget plus the run from the die edge through
@@ -113,12 +114,12 @@ if {$mode eq "shift"} {
   set_input_delay  {*}$core_clock -max 8.6  $grant_in
   set_input_delay  {*}$core_clock -min 0.0  $grant_in
 
-  set_input_delay  {*}$core_clock -max 5.0  $part_in
+  set_input_delay  {*}$core_clock -max 5.5  $part_in
   set_input_delay  {*}$core_clock -min 0.0  $part_in
 
   # Part entry and count come from the split queue's head through its read
   # multiplexer, 1.5 mm away
-  set_input_delay  {*}$core_clock -max 7.0  $entry_in
+  set_input_delay  {*}$core_clock -max 7.4  $entry_in
   set_input_delay  {*}$core_clock -min 0.0  $entry_in
   set_input_delay  {*}$core_clock -max 4.5  $center_in
   set_input_delay  {*}$core_clock -min 0.0  $center_in

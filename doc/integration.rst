@@ -444,7 +444,7 @@ Pin order                      The pin order file of section 2.2
 Manifest                       Every file of the hand-off with its MD5
 =============================  ==========================================================
 
-The views of R021 were made by ``make handoff`` on R021's build. Each folder's manifest names its source commit and run. The
+The views of R021 were made by ``make handoff`` on R021's build; ``make release`` now ends with ``make handoff`` on its own build. Each folder's manifest names its source commit and run. The
 Liberty views are written in func mode. Each pin of the top's LEF carries the
 antenna gate and diffusion areas of the cells on its net; the 28 write data
 bits apb_pwdata[31:4], which the block leaves unread, carry none. The top's GDS holds both partition copies, but
@@ -452,19 +452,32 @@ its netlist and SPEF treat each copy as a macro. A flat timing or gate-level
 simulation of the block therefore reads the partition's netlist and SPEF for
 both u_chan0 and u_chan1, as flow/scripts/flat_load.tcl does.
 
-The Liberty views are timing models, and they are optimistic for paths that
-end inside the block. Each input's setup and hold requirement is a scalar,
-written for an ideal input edge, and it carries neither the late derate on
-the block's data path nor the early derate on its clock path, since a
-timing check takes no derate at the level that reads the view. The output
-arcs are delays and take the reader's derate. On the partition's lane_gnt
-input the scalar setup requirement is 2.16 ns (falling) and 2.27 ns
-(rising). The same path to u_ring pos[11], timed in the partition's netlist
-at ss_100C_1v60 (flow/scripts/view_setup_probe.tcl on R021's views), needs
-2.08 and 2.31 ns without the derates for an ideal edge, near the view's
-figures, but 2.28 and 2.52 ns with the derates, and 2.41 and 2.65 ns with
-the derates for the 0.29 ns edge that the top drives. The block's flat
-timing of the ECO revision finds +0.011 ns on this path, where the top's
-sign-off, which reads the partition's Liberty, finds +0.293 ns. The chip's
-sign-off timing should therefore read the block's netlists and SPEF, flat,
-and take the Liberty views for planning only.
+The partition's Liberty views are the views that the block's own sign-off
+reads (``make chan-views``, flow/scripts/signoff_views.tcl and
+view_liberty.py). Each input's setup and hold requirement is a table over the
+data and clock transitions, measured in the partition's netlist with its
+sign-off extraction and with the constraints' early and late derates, because
+a timing check takes no derate at the level that reads the view. The checks
+cover every endpoint inside, the clock gate enables included. The
+clock-to-output arcs are underated delays, indexed by the clock transition
+and the load, with a second arc for the shortest path, and they take the
+reader's derate. The flow's own views of the partition, written by
+write_timing_model for an ideal edge and without the derates, are used only to
+build the top; timed through them, the top's sign-off was optimistic by up to
+0.56 ns at a partition pin, and by 0.73 ns on channel 1's grant in an ECO
+revision (run R023).
+
+``make view-compare`` times every partition pin of both copies through the
+views and flat, setup at ss_100C_1v60 and hold at ff_n40C_1v95. On R022's base
+the views agree with flat timing within 3 ps at the inputs and within 43 ps at
+the outputs (run R023). The outputs differ because a view lumps the
+partition's internal wire into its pin capacitance and drives the chip's net
+from a table: lane_req_wdata[20] reaches its pin 33 ps later than flat but its
+next stage 75 ps sooner, and the tx_valid and tx_data drivers see 7 fF more
+load in the view than in the flat netlist, whose top net leaves out that wire.
+Such a pin can read up to 43 ps optimistic, in setup or hold, where the chip
+reads the views. The views can therefore be used for the chip's timing with a
+margin of 50 ps at the partition outputs, or the chip's sign-off can read the
+netlists and SPEF flat. The top's own Liberty is written by
+write_timing_model from these views and carries the same omissions as the
+partition's flow views did, so it is for planning only.

@@ -798,9 +798,9 @@ Every partition output is driven from a register, except rx_ready, which is its
 register gated by the hold input. The budgets split each path of section 9.3
 between the two levels, as in the following table, where the partition's share
 is the period less the delay and the 0.4 ns uncertainty. Where a row gives a
-flat figure, the budget was set from the time that the routed top of run R022
-took at ss_100C_1v60 (``make budget-check``, run R023), with about 0.3 ns to
-spare.
+flat figure, the budget was set from the time that the routed tops of runs
+R022 and R025 took at ss_100C_1v60 (``make budget-check``, runs R023 and
+R025), the larger of the two, with 0.3 ns or more to spare.
 
 =======================================  =====  ========  =========  ===================================================
 Ports                                    Dir    Delay     Partition  Derivation
@@ -814,16 +814,16 @@ lane_gnt                                 in     8.6 ns    4.3 ns     2.0 ns out,
 lane_rvalid, lane_rdata                  in     4.5 ns    8.4 ns     Crossbar register 1.3 mm away
 ring_chan_done                           out    10.9 ns   2.0 ns     Registered
 ring_host_done                           in     4.5 ns    8.4 ns     Host lane register 1.3 mm away
-part_valid                               in     5.0 ns    7.9 ns     Splitter queue head 1.5 mm away
-part_entry, part_count, part_write       in     7.0 ns    5.9 ns     Queue head through its read multiplexer, 6.56 ns flat
+part_valid                               in     5.5 ns    7.4 ns     Splitter queue head 1.5 mm away, self-test hold
+part_entry, part_count, part_write       in     7.4 ns    5.5 ns     Queue head through its read multiplexer, 7.06 ns flat
 part_ready                               out    10.9 ns   2.0 ns     Registered
 evt_*, rx_level, stall, idle             out    10.9 ns   2.0 ns     Registered
 hold                                     in     4.0 ns    8.9 ns     Self-test register at the center, 2.41 ns flat
-rst_n (func)                             in     5.0 ns    7.9 ns     Synchronized reset, top reset tree
+rst_n (func)                             in     5.5 ns    7.4 ns     Synchronized reset, top reset tree
 scan_in (func)                           in     11.4 ns   1.5 ns     Top budget 10 ns, port buffer beside it, 10.90 ns flat
 scan_out (func)                          out    10.9 ns   2.0 ns     Registered, pin beside the partition
 scan_in, scan_out, scan_en (shift)       both   13.0 ns   26.6 ns    Top budget 10 ns plus 3 ns of wire, 40 ns period
-rst_n (shift)                            in     15.2 ns   24.4 ns    Top budget 10 ns and the reset tree, 14.82 ns flat
+rst_n (shift)                            in     16.5 ns   23.1 ns    Top budget 10 ns and the reset tree, 15.63 ns flat
 =======================================  =====  ========  =========  ===================================================
 
 The formatter, part entry and chain budgets of the first release (5.6, 5.0 and

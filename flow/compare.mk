@@ -62,7 +62,7 @@ view-compare:
 	  || status=1; \
 	SIDE=compare COMPARE_WORK=$(COMPARE_WORK) SESSIONS="$(COMPARE_SESSIONS)" \
 	  $(COMPARE_STA) $(COMPARE_SCRIPT) > $(COMPARE_WORK)/compare.log 2>&1 || status=1; \
-	grep -E '^(MISSING|UNEXPLAINED) ' $(COMPARE_WORK)/compare.log; \
+	grep -E '^(MISSING|UNEXPLAINED) ' $(COMPARE_WORK)/compare.log || true; \
 	sed -n '/^VIEW COMPARE SUMMARY/,$$p' $(COMPARE_WORK)/compare.log; \
 	grep -q '^VIEW COMPARE SUMMARY' $(COMPARE_WORK)/compare.log || { tail -5 $(COMPARE_WORK)/compare.log; status=1; }; \
 	echo "view-compare: $(COMPARE_SESSIONS) in $$(( $$(date +%s) - started )) s, worst pins in $(COMPARE_WORK)/compare.log"; \

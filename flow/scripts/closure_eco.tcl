@@ -423,21 +423,31 @@ proc antenna_buffers {report trunk_nets route_args} {
   puts "closure_eco: [llength $added] buffers ahead of antenna pins"
 }
 
-# Diodes may go on the trunk too: a net that the router touched can need one
+# Diodes may go on the trunk too: a net that the router touched can need one.
+# Routing the trunk again moves its neighbours, and in R025 that left
+# u_mbist/clock_enable over the side-area ratio, so the repair runs again
+# after it.
 set ::antenna_buffer_count 0
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  set diode_rounds 0
-  while {[check_antennas] && $diode_rounds < 2} {
-    repair_antennas
-    route_or_stop $route_args
-    incr diode_rounds
+for {set pass 0} {$pass < 3} {incr pass} {
+  for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    set diode_rounds 0
+    while {[check_antennas] && $diode_rounds < 2} {
+      repair_antennas
+      route_or_stop $route_args
+      incr diode_rounds
+    }
+    if {[check_antennas -report_file $report]} {
+      antenna_buffers $report $trunk_nets $route_args
+    }
   }
-  if {[check_antennas -report_file $report]} {
-    antenna_buffers $report $trunk_nets $route_args
+  if {$round == 0} {
+    break
   }
-}
-if {$round > 0} {
   route_trunk $trunk_nets $route_args
+  if {![check_antennas]} {
+    break
+  }
+  puts "closure_eco: antenna violations after the trunk was routed again, pass [expr {$pass + 1}]"
 }
 check_antennas -report_file $report
 if {![design_is_routed]} {

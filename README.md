@@ -15,15 +15,36 @@ placed twice; everything else is the top level `dpm`.
 
 Release 1.0 is commit f4fe75f, built and signed off by run R022:
 `make release` as one command, from a clean clone at THREADS=8 with an empty
-HOME, in 5 h 21 min (06:34 to 11:55). It built both levels, the top's repair
-round, ECO A and ECO B, signed off every level with `--record`, ran every own
-check on both revisions and the release bars, `signoff run --release`, on
-dpm_chan, dpm and dpm_eco of that build. Every level gives SIGNOFF PASS under
-the release bars, every own check passes, and the lock check passes in the
-clone (runs/r022_release_run.rst). The RTL is frozen at commit bc34d70.
-f4fe75f differs from R021's 4be692e only in the Makefile's sign-off and
-release targets, and R022's databases are identical to R021's (the base's
-to R020's), so the figures below are R021's and R022's alike.
+HOME, in 5 h 21 min. Every level gives SIGNOFF PASS under the release bars,
+and every own check of that release passes (runs/r022_release_run.rst). The
+RTL is frozen at commit bc34d70. The figures in the table below are R022's.
+
+Release 1.1 is not yet made. Since 1.0, the sources changed as follows, and
+no `make release` has run on them:
+
+- `make budget-check` times both levels flat and holds every pin of both
+  partition copies to the partition's port budgets. R022's routed top used up
+  to 1.94 ns more than the first release's budgets allowed (part entry, the
+  formatter ports, scan_in, the shift-mode reset, and hold on registered
+  outputs), unseen because the partition had time to spare. The partition's
+  budgets were derived again from those figures (specification, section 9.4);
+  R022's top and partition netlist meet them, and a partition built with them
+  gave SIGNOFF PASS (runs R023 and R025). The base is therefore rebuilt in
+  release 1.1, with the same RTL.
+- The top's and the ECO revision's sign-off and the hand-off read new views
+  of the partition (`make chan-views`), whose checks are measured with the
+  derates over the data and clock edges, clock gate enables included. The
+  flow's write_timing_model views were up to 0.56 ns optimistic at a partition
+  pin (0.73 ns on an ECO trial's grant); the new views agree with flat timing
+  within 3 ps at the inputs and 43 ps at the outputs (run R023,
+  `make view-compare`). R022's base top gives +0.133 ns setup and +0.146 ns
+  hold through them, as through the old views.
+- The ECO rounds time the partition with a view that states its budgets, and
+  ECO A sizes channel 1's grant return and level repeaters. On R022's base,
+  ECO A then keeps every budget, channel 1's grant with +0.763 ns where the
+  base has +0.427 ns and R022's ECO revision missed it (run R024); ECO A adds
+  50 cells and moves 42 (0.05%), ECO B adds 19.
+- `make release` ends with `make handoff` on its own build.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -51,19 +72,26 @@ to R020's), so the figures below are R021's and R022's alike.
 
 Open work:
 
-- Flat timing of the ECO revision passes with only +0.011 ns at
-  ss_100C_1v60, on a path that leaves channel 1 on rx_level[3], runs through
-  ECO A's urgency terms in the arbiter (two antenna buffers, then
-  u_arb/eco_urgent_1_0 to eco_request_valid_2) and returns on lane_gnt to
-  u_ring pos[11]. Its falling grant reaches channel 1 9.17 ns after the
-  mean clock arrival at channel 1's registers (flat, 2.757 ns), where the
-  partition's constraints allow 8.6 ns. The top's sign-off gives the same path +0.293 ns, because the
-  partition's Liberty states lane_gnt's setup requirement as a scalar for
-  an ideal edge and without the OCV derates: 2.16 ns (falling), where the
-  netlist needs 2.41 ns with the derates and the top's 0.29 ns edge
-  (flow/scripts/view_setup_probe.tcl on R021's views).
-  The path has not been repaired, and the integration notes say that the
-  Liberty views are for planning only.
+- Release 1.1 has not been built. A trial rebuild of the base with the new
+  budgets (run R025) gave the partition SIGNOFF PASS, but its top failed the
+  budget check on channel 1's lane_req_bank[1] (-0.430 ns, in the lane loop,
+  whose budgets cannot move) and on pins whose budgets have since been raised,
+  and sign-off's antenna check on one net that the repair round left after
+  routing the trunk again (the round now repairs after that step; not yet
+  run). The top's flow and repair round do not hold the top to the
+  partition's budgets; timing them with the budget view, as the ECO rounds
+  now do, is the next step, followed by `make release` from a clean clone.
+- The partition's sign-off views can be up to 44 ps optimistic at its
+  outputs, in setup or hold (34 and 12 pins over 20 ps), because a view lumps
+  the partition's internal wire into its pin capacitance and drives the top's
+  net from a table (R023, R024). The integration notes ask for 50 ps of
+  margin at the partition outputs where the chip reads the views.
+- The top's own hand-off Liberty is still write_timing_model's, without the
+  derates on its checks, and is for planning only.
+- The smallest budget margins on R022's top were rx_data hold (+0.035 ns)
+  and rx_ready and scan_in setup (+0.08 ns) with the budgets tried first; the
+  committed budgets give them 0.1 to 0.3 ns more, and a rebuilt top may move
+  them.
 - Mutants of the partition: 31 (u_rx.stage_valid never reset) survives every
   bench, because the inbound stage clears at the first clock edge inside
   every legal core reset and reaches no port before it. 101 (the ring's busy
@@ -129,9 +157,12 @@ needs rumur (`apt-get install rumur`), and the model tests need pytest, which
 | `make place` | partition to clock tree and views, top to global placement |
 | `make chan-finish`, `make top-finish` | a level through routing, fill and GDS |
 | `make top-closure` | the top's repair round on the routed database (flow/scripts/closure_eco.tcl) against sign-off's extraction, to the final views and GDS of the flow variant closure, which sign-off judges; `make closure-round` runs the round alone on a routed top in build/ |
-| `make signoff` | both levels from a clean checkout to GDS and the top's repair round, `signoff run --record` on each level (the partition's while the top is built), ECO A and ECO B built beside the top's sign-off and the project's own checks on the base (scan shift, four-state reset, flat timing and insertion, idle power, IR drop added, utilization, gated share flat, floorplan on the final top), ECO A's proof and bounds beside ECO B, then the ECO revision's sign-off and the same own checks on it, at THREADS=8 for the flows (a run repeats exactly at a fixed count) |
-| `make release` | `make signoff` with `signoff run --release` on each level of that build, each into build/signoff/release_NAME as soon as the level's recorded run has ended (the partition's and the top's beside the ECO rounds, the ECO revision's beside its recorded run); every level must pass under the bars and every own check must pass |
-| `make eco` | the ECO revision: eco/*.patch applied to copies of the sources in build/eco (both patches) and build/eco_a (ECO A alone), both synthesised; ECO A (eco/eco_a.tcl) on the repaired top in the flow variant eco_a, then ECO B (eco/eco_b.tcl) on its routed result in the flow variant eco, each round by flow/scripts/eco_round.tcl from its start's extraction at both corners |
+| `make signoff` | both levels from a clean checkout to GDS and the top's repair round, `signoff run --record` on each level (the partition's while the top is built, then its views), ECO A and ECO B built beside the top's sign-off and the project's own checks on the base (scan shift, four-state reset, flat timing, partition budgets, view against flat, insertion, idle power, IR drop added, utilization, gated share flat, floorplan on the final top), ECO A's proof and bounds beside ECO B, then the ECO revision's sign-off and the same own checks on it, at THREADS=8 for the flows (a run repeats exactly at a fixed count) |
+| `make release` | `make signoff` with `signoff run --release` on each level of that build, each into build/signoff/release_NAME as soon as the level's recorded run has ended (the partition's and the top's beside the ECO rounds, the ECO revision's beside its recorded run), then `make handoff`; every level must pass under the bars, every own check and both hand-off folders must pass |
+| `make chan-views` | the partition's sign-off timing views at ss_100C_1v60, ff_n40C_1v95 and tt_025C_1v80 from its sign-off netlist and extraction (flow/scripts/signoff_views.tcl, view_liberty.py), which the top's and the ECO revision's sign-off and the hand-off read; `make signoff` runs it after the partition's sign-off |
+| `make budget-check` | both levels flat, every pin of both partition copies against the partition's port budgets in func and shift mode, setup at ss and hold at ff, with its fault test (an own check of both revisions) |
+| `make view-compare` | every partition pin's slack through the partition's views against flat timing, setup at ss and hold at ff (a measurement for the run records, among the own checks) |
+| `make eco` | the ECO revision: eco/*.patch applied to copies of the sources in build/eco (both patches) and build/eco_a (ECO A alone), both synthesised; ECO A (eco/eco_a.tcl) on the repaired top in the flow variant eco_a, then ECO B (eco/eco_b.tcl) on its routed result in the flow variant eco, each round by flow/scripts/eco_round.tcl from its start's extraction at both corners, timing the partition with its budget view (flow/scripts/budget_view.py) |
 | `make eco-a-signoff` | `signoff run signoff/dpm_eco_a.toml --only logic,placement,bench,goals`: the database after ECO A against ECO A's RTL, its frozen items against the base, and its own bounds |
 | `make eco-signoff`, `make eco-checks` | `signoff run signoff/dpm_eco.toml --record` on the ECO revision (ECO B's bounds against ECO A's result), and the own checks on it with their rows in signoff/pending under eco- |
 | `make handoff` | the hand-off views of the base and the ECO revision into build/handoff/base and build/handoff/eco (merged GDS, top LEF, Liberty at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, netlists with and without supply pins, SPEF per corner, standalone SDC per mode, the partition's views, pin order, manifest with MD5s), each folder checked flat in sta; needs sign-off's extraction of every level |

@@ -25,8 +25,10 @@ against 400 on met1). Setup was +0.114 ns, hold +0.150 ns and removal +0.010 ns
 The repair round's log shows the cause: its antenna repair ended clean, then
 the trunk's nets were routed again, and the last check found one violation,
 which the round reported and left. closure_eco.tcl now repairs again after
-routing the trunk, up to three times. A second repair round on this build was
-started to try it and was stopped unfinished when the session ended.
+routing the trunk, up to three times. A second repair round on this build
+tried it: the check after routing the trunk found the violation, the repair
+cleared it (0 nets), and the round was stopped while routing the trunk again,
+when the session ended, so its final check was not reached.
 
 The budget check failed on this top, in these pins:
 

@@ -16,10 +16,20 @@ gds   = "build/dpm_chan/results/sky130hd/dpm_chan/base/6_final.gds"
 # ------------------------------------------------------------------
 
 [[timing.port]]
-name      = ["rx_*", "tx_*", "stat_*", "part_*", "lane_*", "ring_*", "evt_*", "stall", "idle", "hold", "rst_n", "scan_en", "scan_out*"]
+name     = ["rx_valid", "rx_data*", "rx_last", "tx_ready"]
+modes    = ["shift"]
+input_ns = [-0.1, 13.0]
+
+[[timing.port]]
+name      = ["rx_*", "tx_*", "stat_*", "part_*", "lane_*", "ring_*", "evt_*", "stall", "idle", "hold", "scan_en", "scan_out*"]
 modes     = ["shift"]
 input_ns  = [0.0, 13.0]
-output_ns = [0.0, 13.0]
+output_ns = [-0.2, 13.0]
+
+[[timing.port]]
+name     = ["rst_n"]
+modes    = ["shift"]
+input_ns = [0.0, 16.5]
 
 # Chain inputs come through the top's port buffer, at least 0.1 ns at ff
 [[timing.port]]
@@ -28,10 +38,19 @@ modes    = ["shift"]
 input_ns = [0.1, 13.0]
 
 [[timing.port]]
-name      = ["rx_valid", "rx_data*", "rx_last", "tx_ready", "rx_ready", "tx_valid", "tx_data*", "tx_last"]
+name     = ["rx_valid", "rx_data*", "rx_last", "tx_ready"]
+modes    = ["func"]
+input_ns = [-0.1, 6.4]
+
+[[timing.port]]
+name      = ["tx_valid", "tx_data*", "tx_last"]
 modes     = ["func"]
-input_ns  = [0.0, 5.6]
-output_ns = [0.0, 5.6]
+output_ns = [-0.2, 6.3]
+
+[[timing.port]]
+name      = ["rx_ready"]
+modes     = ["func"]
+output_ns = [-0.2, 5.9]
 
 [[timing.port]]
 name     = ["stat_valid", "stat_error"]
@@ -41,7 +60,7 @@ input_ns = [0.0, 6.6]
 [[timing.port]]
 name      = ["part_ready", "lane_req_*", "ring_chan_done*", "evt_*", "rx_level*", "stall", "idle", "scan_out*"]
 modes     = ["func"]
-output_ns = [0.0, 10.9]
+output_ns = [-0.2, 10.9]
 
 [[timing.port]]
 name     = ["lane_gnt"]
@@ -49,19 +68,29 @@ modes    = ["func"]
 input_ns = [0.0, 8.6]
 
 [[timing.port]]
-name     = ["part_valid", "part_write", "part_count*", "part_entry*", "rst_n"]
+name     = ["part_valid", "rst_n"]
 modes    = ["func"]
-input_ns = [0.0, 5.0]
+input_ns = [0.0, 5.5]
 
 [[timing.port]]
-name     = ["lane_rvalid", "lane_rdata*", "ring_host_done*", "hold", "scan_en"]
+name     = ["part_write", "part_count*", "part_entry*"]
+modes    = ["func"]
+input_ns = [0.0, 7.4]
+
+[[timing.port]]
+name     = ["lane_rvalid", "lane_rdata*", "ring_host_done*", "scan_en"]
 modes    = ["func"]
 input_ns = [0.0, 4.5]
 
 [[timing.port]]
+name     = ["hold"]
+modes    = ["func"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
 name     = ["scan_in*"]
 modes    = ["func"]
-input_ns = [0.1, 10.5]
+input_ns = [0.1, 11.4]
 
 [[timing.port]]
 name    = ["*"]

@@ -92,7 +92,9 @@ chan-cts: chan-place
 # Timing views and abstract of the partition for the top (write_views.tcl).
 # CI places the top early, against the partition with its clock tree and
 # placement parasitics; sign-off builds the top against the routed
-# partition with VIEW_SOURCE=6_final.
+# partition with VIEW_SOURCE=6_final. The budget view (budget_view.py) is
+# the slow view with the port budgets as its arcs, which the top's flow
+# and repair round time the partition with.
 VIEW_SOURCE ?= 4_cts
 VIEW_SPEF    = $(if $(filter 6_final,$(VIEW_SOURCE)),$(CHAN_RESULT)/6_final.spef,none)
 
@@ -115,6 +117,13 @@ endif
 	done
 	flow/scripts/pin_antenna.py $(CHAN_WORK)/abstract/dpm_chan.lef $(CHAN_WORK)/abstract/dpm_chan.loads \
 	  $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+	mkdir -p $(CHAN_WORK)/abstract/budget
+	ODB=$(CHAN_RESULT)/$(VIEW_SOURCE).odb SPEF=$(VIEW_SPEF) LIB=$(SC_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib \
+	  OUT=$(CHAN_WORK)/abstract/budget/arrivals.txt FLOW_HOME=$(FLOW_HOME) \
+	  openroad -no_init -exit flow/scripts/budget_view.tcl > $(CHAN_WORK)/abstract/budget/budget_view.log 2>&1 \
+	  || { tail -20 $(CHAN_WORK)/abstract/budget/budget_view.log; exit 1; }
+	python3 flow/scripts/budget_view.py $(CHAN_WORK)/abstract/dpm_chan_slow.lib $(CHAN_WORK)/abstract/budget/arrivals.txt \
+	  0.4 1.05 $(CHAN_WORK)/abstract/budget/dpm_chan_slow.lib
 
 chan-finish: chan-cts
 	$(CHAN_FLOW) route finish

@@ -858,9 +858,13 @@ modes, setup at ss_100C_1v60 and hold at ff_n40C_1v95, and for every pin of
 both partition copies compares the arrival at an input, or the time that the
 top needs after an output, with what these constraints allow, counted from the
 copy's mean register clock arrival as the partition counts it. It fails on any
-pin that the top uses beyond its budget. The ECO rounds time the partition by a
-view whose input setup arcs state these budgets (section 12.1), so that their
-repair holds them too.
+pin that the top uses beyond its budget. The top's flow, its repair round and
+the ECO rounds (section 12.1) time the partition's setup by a budget view, the
+partition's slow view whose input setup arcs and clock-to-output delays state
+these budgets, so that their repair holds them too. Through the partition's
+own view, the top's repair saw only the slack left inside the partition, and
+the top of run R025 took 0.43 ns more after channel 1's lane_req_bank[1] than
+its budget allows while its own timing passed.
 
 9.5 Crossings and exceptions
 ----------------------------

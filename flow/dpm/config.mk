@@ -21,8 +21,11 @@ export SDC_FILE      = $(PROJECT_ROOT)/constraints/dpm.sdc
 export ADDITIONAL_LEFS = $(SRAM_LEF) $(PARTITION_DIR)/dpm_chan.lef
 export ADDITIONAL_LIBS = $(SRAM_LIB) $(PARTITION_DIR)/dpm_chan_slow.lib
 export ADDITIONAL_GDS  = $(SRAM_GDS) $(PROJECT_ROOT)/build/dpm_chan/results/sky130hd/dpm_chan/base/6_final.gds
-# The ECO rounds time the partition with its budgets (flow/eco.mk)
-PARTITION_SLOW_LIB ?= $(PARTITION_DIR)/dpm_chan_slow.lib
+# Setup is timed through the partition's budget view, so that repair holds
+# each partition pin to its budget. Through the plain view, R025's top took
+# 0.43 ns more after u_chan1/lane_req_bank[1] than the partition allows
+# while its own timing passed.
+PARTITION_SLOW_LIB ?= $(PARTITION_DIR)/budget/dpm_chan_slow.lib
 SLOW_MACRO_LIBS = $(SRAM_LIB) $(PARTITION_SLOW_LIB)
 FAST_MACRO_LIBS = $(SRAM_LIB) $(PARTITION_DIR)/dpm_chan_fast.lib
 

@@ -10,9 +10,10 @@
 # input's setup arc becomes period - uncertainty - arrival, where the top
 # applies the same uncertainty again. A clock-to-output arc takes at least
 # the latest arrival that the output delay allows, divided by the late
-# derate that the top applies to it. Hold arcs stay as they are. The ECO
-# rounds time the top with this view, so that their repair keeps the
-# partition's budgets. Generated files say so in their header.
+# derate that the top applies to it. Hold arcs stay as they are. The top's
+# flow, its repair round and the ECO rounds time setup with this view, so
+# that their repair keeps the partition's budgets. Generated files say so
+# in their header.
 
 import re
 import sys

@@ -3,8 +3,9 @@
 # Input arrivals that the partition's budgets allow
 # ------------------------------------------------------------------
 
-# openroad -no_init -exit budget_view.tcl, with ODB, SPEF, LIB (the slow
-# corner's cell Liberty) and OUT in the environment. For each input port it
+# openroad -no_init -exit budget_view.tcl, with ODB, SPEF (none for
+# placement parasitics, with FLOW_HOME), LIB (the slow corner's cell
+# Liberty) and OUT in the environment. For each input port it
 # writes the latest arrival that the partition's func-mode constraints
 # assume, and for each output the latest arrival that they allow, both
 # counted from an ideal clock edge at the clk pin.
@@ -15,7 +16,12 @@ set ::clock_tree_built 1
 
 read_liberty $::env(LIB)
 read_db $::env(ODB)
-read_spef $::env(SPEF)
+if {$::env(SPEF) eq "none"} {
+  source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+  estimate_parasitics -placement
+} else {
+  read_spef $::env(SPEF)
+}
 read_sdc [file join [file dirname [info script]] .. .. constraints dpm_chan.sdc]
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]

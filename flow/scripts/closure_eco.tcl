@@ -13,6 +13,11 @@ source [file join [file dirname [file normalize [info script]]] .. dpm clock_pro
 source [file join [file dirname [file normalize [info script]]] route_retry.tcl]
 load_design 6_0_routed.odb 6_0_routed.sdc
 
+# The flow's stages set the platform's dont-use list themselves; without
+# it, repair in R026's round sized a buf_6 up to probec_p_8, whose met5
+# shape shorted a supply strap
+set_dont_use $::env(DONT_USE_CELLS)
+
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 

@@ -21,7 +21,7 @@ ECO_A_WORK   = $(ROOT)/build/eco_a
 ECO_A_RESULT = $(TOP_WORK)/results/sky130hd/dpm/eco_a
 ECO_A_RTL    = $(filter-out $(ECO_A_WORK)/rtl/dpm_chan%, $(sort $(wildcard $(ECO_A_WORK)/rtl/*.sv)))
 
-.PHONY: eco-sources eco-synth eco-base-spef eco-budget-view eco-round eco-round-a eco-round-b eco-step eco eco-a-signoff eco-signoff eco-checks eco-bench arb-check
+.PHONY: eco-margins eco-sources eco-synth eco-base-spef eco-budget-view eco-round eco-round-a eco-round-b eco-step eco eco-a-signoff eco-signoff eco-checks eco-bench arb-check
 
 eco-sources:
 	rm -rf $(ECO_WORK)/rtl $(ECO_WORK)/tb $(ECO_A_WORK)/rtl $(ECO_A_WORK)/tb
@@ -135,6 +135,21 @@ eco-a-signoff: $(if $(ECO_AFTER_TOP),eco-round-a base-checks)
 	  --out $(ROOT)/build/signoff/dpm_eco_a > $(VERDICTS)/dpm_eco_a.log 2>&1 || true
 	$(call verdict,dpm_eco_a)
 	tail -3 $(VERDICTS)/dpm_eco_a.log
+
+# Flat setup margin at ss of the paths through the ECO's cells and into
+# each partition copy, against the whole design's (eco_margins.tcl), from
+# the sign-off views of both revisions; a measurement for the run records
+ECO_VIEWS ?= $(ROOT)/build/signoff/dpm_eco
+
+eco-margins:
+	mkdir -p $(ROOT)/build/flat_eco
+	CORNER=slow DPM_MODE=func TOP_NETLIST=$(ECO_VIEWS)/layout/final.v TOP_SPEF=$(ECO_VIEWS)/parasitics/ss_100C_1v60.spef \
+	  CHAN_NETLIST=$(ROOT)/build/signoff/dpm_chan/layout/final.v \
+	  CHAN_SPEF=$(ROOT)/build/signoff/dpm_chan/parasitics/ss_100C_1v60.spef \
+	  BASE_NETLIST=$(ROOT)/build/signoff/dpm/layout/final.v \
+	  sta -no_init -no_splash -threads 1 -exit flow/scripts/eco_margins.tcl > $(ROOT)/build/flat_eco/eco_margins.log 2>&1 \
+	  || { tail -20 $(ROOT)/build/flat_eco/eco_margins.log; exit 1; }
+	sed -n '/^eco_margins:/p; /^ECO MARGINS/,$$p' $(ROOT)/build/flat_eco/eco_margins.log
 
 # The project's own checks on the ECO revision, with their rows in
 # signoff/pending under eco-. Those in ECO_DB_CHECKS read only the ECO

@@ -465,19 +465,26 @@ reader's derate. The flow's own views of the partition, written by
 write_timing_model for an ideal edge and without the derates, are used only to
 build the top; timed through them, the top's sign-off was optimistic by up to
 0.56 ns at a partition pin, and by 0.73 ns on channel 1's grant in an ECO
-revision (run R023).
+revision (run R023). The top's flow, its repair round and the ECO rounds time
+setup through a budget view instead, the flow's slow view with each input's
+setup arc and each clock-to-output delay set from the partition's port
+budgets (flow/scripts/budget_view.py). Their repair therefore holds every
+partition pin to its budget, which ``make budget-check`` confirms flat on the
+routed design (run R026).
 
 ``make view-compare`` times every partition pin of both copies through the
 views and flat, setup at ss_100C_1v60 and hold at ff_n40C_1v95. On R022's base
 the views agree with flat timing within 3 ps at the inputs and within 43 ps at
-the outputs (run R023). The outputs differ because a view lumps the
+the outputs (run R023), and on R026's rebuilt base within 51 ps at the outputs
+(setup at u_chan1/lane_req_wdata[7], 7.9 ns of slack) and 35 ps in hold
+(u_chan0/tx_data[31]). The outputs differ because a view lumps the
 partition's internal wire into its pin capacitance and drives the chip's net
 from a table: lane_req_wdata[20] reaches its pin 33 ps later than flat but its
 next stage 75 ps sooner, and the tx_valid and tx_data drivers see 7 fF more
 load in the view than in the flat netlist, whose top net leaves out that wire.
-Such a pin can read up to 43 ps optimistic, in setup or hold, where the chip
-reads the views. The views can therefore be used for the chip's timing with a
-margin of 50 ps at the partition outputs, or the chip's sign-off can read the
-netlists and SPEF flat. The top's own Liberty is written by
+Such a pin can read up to 51 ps optimistic, in setup or hold, where the chip
+reads the views, and the figure moves with the top's routing. The views can
+therefore be used for the chip's timing with a margin of 60 ps at the
+partition outputs, or the chip's sign-off can read the netlists and SPEF flat. The top's own Liberty is written by
 write_timing_model from these views and carries the same omissions as the
 partition's flow views did, so it is for planning only.

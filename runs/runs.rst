@@ -67,6 +67,9 @@ R022  dpm_eco                     GDS, SIGNOFF PASS     +0.14     0          +0.
 R024  dpm_eco (ECO try 3)         GDS, sign-off (1)     +0.13     0          +0.15      --        0      314,710
 R025  dpm_chan (new budgets)      GDS, SIGNOFF PASS     +0.15     0          +0.16      0         0      97,450
 R025  dpm (repair round)          GDS, sign-off (2)     +0.11     0          +0.15      --        0      315,490
+R026  dpm_chan                    GDS, SIGNOFF PASS     +0.25     0          +0.06      0         0      98,152
+R026  dpm (repair round)          GDS, SIGNOFF PASS     +0.13     0          +0.15      0         0      314,517
+R026  dpm_eco                     GDS, sign-off (3)     +0.11     0          +0.14      --        0      315,980
 ====  ==========================  ====================  ========  =========  =========  ========  =====  ===========
 
 A dash means the stage that gives the figure was not reached. R004's partition
@@ -99,7 +102,7 @@ ECO A and ECO B as rounds of their own, stage by stage in one build; ECO A's
 row is its check of logic, placement, bench and goals only. R021 is the release run:
 ``make release`` from a clean clone through its ``make signoff`` part, with
 the release bars run by hand on its build; its base is identical to R020's.
-R022 is ``make release`` as one command from a clean clone, release bars included; its databases are identical to R021's. R023 measured R022's databases only (no row). R024's ECO revision was built on R022's base; (1) its sign-off failed lvs, levels and record only because the development build's partition GDS postdates the partition's sign-off. R025 rebuilt the base with the new partition budgets at THREADS=6; (2) its top failed sign-off's antenna check on one net; its worst removal check is +0.01 ns. Release 1.0 is commit f4fe75f, signed off by R022. R006 and R007 were stopped after the third routing pass, too early
+R022 is ``make release`` as one command from a clean clone, release bars included; its databases are identical to R021's. R023 measured R022's databases only (no row). R024's ECO revision was built on R022's base; (1) its sign-off failed lvs, levels and record only because the development build's partition GDS postdates the partition's sign-off. R025 rebuilt the base with the new partition budgets at THREADS=6; (2) its top failed sign-off's antenna check on one net; its worst removal check is +0.01 ns. R026 rebuilt both levels with the top timed through the partition's budget view (partition at THREADS=6, the rest at THREADS=8), outside a release run and without --record; (3) its ECO revision's sign-off passed 31 checks and failed only record, because the development copy's runs/signoff.csv held the figures of an earlier run of that level in the same copy, which had stopped for want of its databases; a run with --record writes them. Release 1.0 is commit f4fe75f, signed off by R022. R006 and R007 were stopped after the third routing pass, too early
 (R006 says why). R003's partition
 figures after its tree are the flow's report from before its post-tree repair
 (the repair did not exist yet); R003 explains them.
@@ -141,6 +144,9 @@ R020 ECO         +0.12        0            +0.15        --           0          
 R021 ECO         +0.14        0            +0.15        --           0            0             314,658
 R024 ECO         +0.13        0            +0.15        --           0            0             314,710
 R025 round       +0.11        0            +0.15        --           0            1             315,490
+R026 flow        -0.03        --           +0.12        0            --           --            --
+R026 round       +0.13        0            +0.15        0            0            0             314,517
+R026 ECO         +0.11        0            +0.14        --           0            0             315,980
 ===============  ===========  ===========  ===========  ===========  ===========  ============  ===========
 
 Setup and TNS (func mode, ss_100C_1v60), hold (ff_n40C_1v95), DRC markers and area (cells of the top
@@ -150,7 +156,7 @@ Overflow is the flow's global-routing report. Antenna nets are sign-off's count,
 top, where the flow's diode round gives it. The records give no overflow for the R012 and R013 rounds or
 the ECO revisions, no DRC count or area for those rounds and the R015 flow top, no hold for the R013
 round, and no antenna count for R019, although its sign-off passed the antenna check on the base and the
-ECO revision. R020's and R021's antenna figures are sign-off's passing antenna check. R021's base rows equal R020's (identical databases), so the burn-down table lists only its ECO revision. R022 has no row, since its databases are identical to those of R021. R024's ECO revision is built on R022's base; R025's round is a trial rebuild of the base at THREADS=6 with the new partition budgets, and its hold figure is the worst hold check (its worst removal check is +0.01 ns). R017 has no row, since its databases are identical to those of R015.
+ECO revision. R020's and R021's antenna figures are sign-off's passing antenna check. R021's base rows equal R020's (identical databases), so the burn-down table lists only its ECO revision. R022 has no row, since its databases are identical to those of R021. R024's ECO revision is built on R022's base; R025's round is a trial rebuild of the base at THREADS=6 with the new partition budgets, and its hold figure is the worst hold check (its worst removal check is +0.01 ns). R026's flow row is sign-off's slack check of the routed top before its repair round, through the flow's views; its ECO row is that revision's sign-off run. R017 has no row, since its databases are identical to those of R015.
 
 The steps were as follows:
 
@@ -182,3 +188,9 @@ The steps were as follows:
   on two long nets of ECO A.
 - The R021 ECO revision taps channel 1's grant at the arbiter ahead of its repeaters, so no long net
   is loaded or routed again; it passed every check, and R021's base repeated R020's databases.
+- The R024 ECO revision timed the partition through its budget view, which kept channel 1's grant
+  within its budget.
+- The R025 round left one antenna violation after routing the trunk again, and its top missed the
+  budget of channel 1's lane request by 0.430 ns through the flow's view of the partition.
+- R026 timed the top's flow and repair round through the budget view too, which kept every partition
+  pin within its budget, and its repair round no longer takes the platform's dont-use cells.

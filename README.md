@@ -45,6 +45,17 @@ no `make release` has run on them:
   base has +0.427 ns and R022's ECO revision missed it (run R024); ECO A adds
   50 cells and moves 42 (0.05%), ECO B adds 19.
 - `make release` ends with `make handoff` on its own build.
+- The top's flow and repair round time the partition's setup through the same
+  budget view, written by `make chan-abstract`, so that their repair holds
+  every partition pin to its budget. A rebuilt base (run R026, not a release
+  run) passes the budget check in all four runs, with channel 1's
+  lane_req_bank[1] at +0.745 ns where R025's top, timed through the flow
+  view, missed by 0.430 ns; its top gives SIGNOFF PASS (31 checks, setup
+  +0.130 ns, hold +0.150 ns).
+- The repair and ECO rounds set the platform's dont-use list, which their
+  repair had ignored: R026's first repair round put a probe cell with a met5
+  shape on a supply strap. The partition's sign-off configuration now holds
+  the port budgets of specification 9.4, which CI's early check asked for.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -72,19 +83,20 @@ no `make release` has run on them:
 
 Open work:
 
-- Release 1.1 has not been built. A trial rebuild of the base with the new
-  budgets (run R025) gave the partition SIGNOFF PASS, but its top failed the
-  budget check on channel 1's lane_req_bank[1] (-0.430 ns, in the lane loop,
-  whose budgets cannot move) and on pins whose budgets have since been raised,
-  and sign-off's antenna check on one net that the repair round left after
-  routing the trunk again (the round now repairs after that step; not yet
-  run). The top's flow and repair round do not hold the top to the
-  partition's budgets; timing them with the budget view, as the ECO rounds
-  now do, is the next step, followed by `make release` from a clean clone.
-- The partition's sign-off views can be up to 44 ps optimistic at its
-  outputs, in setup or hold (34 and 12 pins over 20 ps), because a view lumps
-  the partition's internal wire into its pin capacitance and drives the top's
-  net from a table (R023, R024). The integration notes ask for 50 ps of
+- Release 1.1 has not been built: `make release` from a clean clone, at
+  THREADS=8, is the remaining step. R026 rebuilt the base and its ECO
+  revision from these sources outside a release run: SIGNOFF PASS on the
+  partition and the top, and on the ECO revision 31 checks passed with only
+  record failing, for want of the figures that --record writes. ECO A added
+  50 cells and moved 15, ECO B added 19; every pin kept its budget (channel
+  1's grant +0.231 ns), and the worst flat path through the ECO's cells has
+  +0.751 ns, into a partition pin +0.438 ns, against +0.135 ns for the
+  base's worst path (runs/r026_budget_view_base.rst).
+- The partition's sign-off views can be up to 51 ps optimistic at its
+  outputs in setup and 35 ps in hold (R026; 44 ps and 43 ps on R022's base),
+  because a view lumps the partition's internal wire into its pin capacitance
+  and drives the top's net from a table. Every pin over 20 ps is an output
+  with 7.4 ns or more of setup slack. The integration notes ask for 60 ps of
   margin at the partition outputs where the chip reads the views.
 - The top's own hand-off Liberty is still write_timing_model's, without the
   derates on its checks, and is for planning only.
@@ -154,7 +166,7 @@ needs rumur (`apt-get install rumur`), and the model tests need pytest, which
 | `make test` | the CI test: bench and mutants through signoff, the bench on the ECO revision's RTL and the arbiter's unit check, the model tests, both levels placed, `signoff run --early` on each level, the floorplan, scan, supply and clock-gate checks with their fault tests, and the fault tests of the path triage and pin antenna scripts |
 | `make bench` | `signoff run signoff/dpm.toml --only lock,design,bench,coverage,mutants` |
 | `make model` | the Murphi models (about five minutes) |
-| `make place` | partition to clock tree and views, top to global placement |
+| `make place` | partition to clock tree and views (its budget view among them, which the top times setup through), top to global placement |
 | `make chan-finish`, `make top-finish` | a level through routing, fill and GDS |
 | `make top-closure` | the top's repair round on the routed database (flow/scripts/closure_eco.tcl) against sign-off's extraction, to the final views and GDS of the flow variant closure, which sign-off judges; `make closure-round` runs the round alone on a routed top in build/ |
 | `make signoff` | both levels from a clean checkout to GDS and the top's repair round, `signoff run --record` on each level (the partition's while the top is built, then its views), ECO A and ECO B built beside the top's sign-off and the project's own checks on the base (scan shift, four-state reset, flat timing, partition budgets, view against flat, insertion, idle power, IR drop added, utilization, gated share flat, floorplan on the final top), ECO A's proof and bounds beside ECO B, then the ECO revision's sign-off and the same own checks on it, at THREADS=8 for the flows (a run repeats exactly at a fixed count) |
@@ -167,6 +179,7 @@ needs rumur (`apt-get install rumur`), and the model tests need pytest, which
 | `make eco-signoff`, `make eco-checks` | `signoff run signoff/dpm_eco.toml --record` on the ECO revision (ECO B's bounds against ECO A's result), and the own checks on it with their rows in signoff/pending under eco- |
 | `make handoff` | the hand-off views of the base and the ECO revision into build/handoff/base and build/handoff/eco (merged GDS, top LEF, Liberty at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, netlists with and without supply pins, SPEF per corner, standalone SDC per mode, the partition's views, pin order, manifest with MD5s), each folder checked flat in sta; needs sign-off's extraction of every level |
 | `make triage NAME=dpm` | sign-off's paths within 0.5 ns of failing, grouped by mode, corner, units and class, for the run records |
+| `make eco-margins` | flat setup margin at ss of the paths through the ECO's cells, from and to its registers, and into each partition copy, against the whole design's (flow/scripts/eco_margins.tcl; a measurement for the run records) |
 | `make arb-check` | the arbiter's unit testbench against the ECO revision's RTL (tests/eco), and its fault test |
 | `make channel-check` | tracks used in the channels between banks, from the top's global route |
 | `make clean` | removes the flow's build folders |

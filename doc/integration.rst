@@ -24,11 +24,35 @@ registers and behaviour are specified in *Dual-Actuator Data Path Manager:
 Interface*, and the design and its budgets in *Dual-Actuator Data Path Manager:
 Specification*.
 
-Run R021, the release run from a clean clone, built and signed off both
-revisions with the supply pins of section 4. Its base is identical to that of
-R020, so the base's figures below are both runs', and they are quoted unless
-a row names another run. The SRAM has only a typical timing view (TT_1p8V_25C),
-so every timing figure through an SRAM is an estimate.
+Run R021, the release run of release 1.0 from a clean clone, built and signed
+off both revisions with the supply pins of section 4. Its base is identical to
+that of R020, so the base's figures below are both runs', and they are quoted
+unless a row names another run. Release 1.1 (run R027, commit d5b0b3d) keeps
+the outline, pins, floorplan, supply and clocks of release 1.0 and rebuilds
+both revisions with the partition budgets of the specification's section 9.4;
+its figures that differ from R021's are given in the following table, and its
+timing views are described in section 10.
+
+=======================================  ==========================  ==========================
+Figure                                   Release 1.0 (R021)          Release 1.1 (R027)
+=======================================  ==========================  ==========================
+Setup at ss_100C_1v60, sign-off, top     +0.133 ns                   +0.130 ns
+Hold at ff_n40C_1v95, sign-off, top      +0.146 ns                   +0.150 ns
+Setup, flat, base                        +0.108 ns                   +0.135 ns
+Setup, flat, ECO revision                +0.011 ns                   +0.113 ns
+Partition budgets kept (budget check)    not checked                 every pin, both revisions
+Cell area, top                           313,018 um2                 314,517 um2
+Total power, SRAMs at 6 mW each          97.7 mW                     98.05 mW
+Standard cells, full load and idle       43.97 mW, 0.874 mW (1.99%)  44.49 mW, 0.816 mW (1.83%)
+IR drop, block, VDD and VSS              0.221%, 0.235%              0.224%, 0.234%
+Clock insertion, flat, ss, clk           2.993 ns                    3.043 ns
+Clock insertion, flat, ss, apb_pclk      2.214 ns                    1.854 ns
+ECO A, cells added and moved             57 added, 8 moved           50 added, 15 moved
+ECO B, cells added and removed           23 added, 2 removed         19 added, 3 removed
+=======================================  ==========================  ==========================
+
+The SRAM has only a typical timing view (TT_1p8V_25C), so every timing figure
+through an SRAM is an estimate.
 
 2 Outline and pins
 ==================
@@ -444,7 +468,9 @@ Pin order                      The pin order file of section 2.2
 Manifest                       Every file of the hand-off with its MD5
 =============================  ==========================================================
 
-The views of R021 were made by ``make handoff`` on R021's build; ``make release`` now ends with ``make handoff`` on its own build. Each folder's manifest names its source commit and run. The
+The views of release 1.1 were made by ``make handoff`` on R027's build, as
+the last step of ``make release``; both folders passed their check (R021's
+were made from release 1.0's build). Each folder's manifest names its source commit and run. The
 Liberty views are written in func mode. Each pin of the top's LEF carries the
 antenna gate and diffusion areas of the cells on its net; the 28 write data
 bits apb_pwdata[31:4], which the block leaves unread, carry none. The top's GDS holds both partition copies, but
@@ -475,8 +501,10 @@ routed design (run R026).
 ``make view-compare`` times every partition pin of both copies through the
 views and flat, setup at ss_100C_1v60 and hold at ff_n40C_1v95. On R022's base
 the views agree with flat timing within 3 ps at the inputs and within 43 ps at
-the outputs (run R023), and on R026's rebuilt base within 51 ps at the outputs
-(setup at u_chan1/lane_req_wdata[7], 7.9 ns of slack) and 35 ps in hold
+the outputs (run R023), and in release 1.1 (run R027, the same databases as
+R026), on the base and the ECO revision alike, within 11 ps at the inputs
+(u_chan0/hold, in hold) and within 51 ps at the outputs (setup at
+u_chan1/lane_req_wdata[7], 7.9 ns of slack) and 35 ps in hold
 (u_chan0/tx_data[31]). The outputs differ because a view lumps the
 partition's internal wire into its pin capacitance and drives the chip's net
 from a table: lane_req_wdata[20] reaches its pin 33 ps later than flat but its

@@ -866,6 +866,13 @@ own view, the top's repair saw only the slack left inside the partition, and
 the top of run R025 took 0.43 ns more after channel 1's lane_req_bank[1] than
 its budget allows while its own timing passed.
 
+These budgets, the budget check and the budget view are what release 1.1
+changes in this section from the first release. In release 1.1 (run R027)
+every pin of both copies keeps its budget on the base and on the ECO
+revision, in both modes and at both corners; the closest are the status
+inputs' setup (+0.213 ns at channel 1's stat_valid) and their hold
+(+0.044 ns at channel 0's stat_error).
+
 9.5 Crossings and exceptions
 ----------------------------
 
@@ -1213,8 +1220,8 @@ section 9.4 (flow/scripts/budget_view.py), so that a path through the ECO is
 sized until it keeps the budgets of the partition pins that it crosses. In the
 first release the rounds timed the partition with its flow view, and channel
 1's grant path, lengthened by the hold terms, met timing only because the
-partition had time to spare behind its pin: it arrived about 0.3 ns past its
-8.6 ns budget (runs R022 and R023). Only new and resized cells are placed, every other
+partition had time to spare behind its pin: it arrived 0.57 ns past its
+8.6 ns budget in run R022 (0.31 ns in the trial of run R023). Only new and resized cells are placed, every other
 cell is locked in legalisation, and only the nets whose pins changed are
 routed again. The placement estimate of a routed net that gains pins reads far
 low (30 fF against 191 fF on the host lane's bank repeater in run R016), so
@@ -1222,6 +1229,15 @@ after detailed routing the wires are extracted with the kit's slow-corner
 rules and the same paths are sized once more, to 0.15 ns. Diodes then repair
 antenna violations, and a pin that is still over the ratio gets a buffer beside
 it.
+
+Release 1.1 changes this section from the first release in the budget view
+that the rounds time the partition with, and in the sizing of channel 1's
+grant return and level repeaters that follows from it; the RTL patches are
+unchanged. In release 1.1 (run R027) ECO A adds 50 cells, removes none,
+resizes 42 and moves 15 (0.046%), and ECO B adds 19 and removes 3; channel
+1's grant keeps its budget with +0.231 ns to spare, and the worst flat path through
+the ECOs' cells has +0.751 ns of setup slack at ss_100C_1v60, against +0.135 ns for
+the base's worst path.
 
 13 Protocol models
 ==================

@@ -108,8 +108,8 @@ ECO revision
 
 The ECO rounds ran on R026's repaired top (``make eco-round``), with ECO A's
 and ECO B's RTL and scripts as in R024's try 3. Round A added 50 cells,
-removed none, resized 44 and moved 15 of 77,886 (0.02%); round B added 19,
-removed 3 and resized and moved none. ECO A's own check (logic, placement,
+removed none, resized 42 and moved 15 (0.046% as sign-off's goals check
+counts them); round B added 19, removed 3 and resized and moved none. ECO A's own check (logic, placement,
 bench, goals) passed its 9 checks, equivalence to ECO A's RTL and the frozen
 clock tree among them (6 new flops allowed). The figures below are from the
 ECO revision's timing with sign-off's extraction (``signoff run --only

@@ -70,6 +70,10 @@ R025  dpm (repair round)          GDS, sign-off (2)     +0.11     0          +0.
 R026  dpm_chan                    GDS, SIGNOFF PASS     +0.25     0          +0.06      0         0      98,152
 R026  dpm (repair round)          GDS, SIGNOFF PASS     +0.13     0          +0.15      0         0      314,517
 R026  dpm_eco                     GDS, sign-off (3)     +0.11     0          +0.14      --        0      315,980
+R027  dpm_chan                    GDS, SIGNOFF PASS     +0.25     0          +0.06      0         0      98,152
+R027  dpm (repair round)          GDS, SIGNOFF PASS     +0.13     0          +0.15      0         0      314,517
+R027  dpm_eco_a (ECO A alone)     GDS, partial check    --        --         --         --        --     315,548
+R027  dpm_eco                     GDS, SIGNOFF PASS     +0.11     0          +0.14      --        0      315,981
 ====  ==========================  ====================  ========  =========  =========  ========  =====  ===========
 
 A dash means the stage that gives the figure was not reached. R004's partition
@@ -102,7 +106,7 @@ ECO A and ECO B as rounds of their own, stage by stage in one build; ECO A's
 row is its check of logic, placement, bench and goals only. R021 is the release run:
 ``make release`` from a clean clone through its ``make signoff`` part, with
 the release bars run by hand on its build; its base is identical to R020's.
-R022 is ``make release`` as one command from a clean clone, release bars included; its databases are identical to R021's. R023 measured R022's databases only (no row). R024's ECO revision was built on R022's base; (1) its sign-off failed lvs, levels and record only because the development build's partition GDS postdates the partition's sign-off. R025 rebuilt the base with the new partition budgets at THREADS=6; (2) its top failed sign-off's antenna check on one net; its worst removal check is +0.01 ns. R026 rebuilt both levels with the top timed through the partition's budget view (partition at THREADS=6, the rest at THREADS=8), outside a release run and without --record; (3) its ECO revision's sign-off passed 31 checks and failed only record, because the development copy's runs/signoff.csv held the figures of an earlier run of that level in the same copy, which had stopped for want of its databases; a run with --record writes them. Release 1.0 is commit f4fe75f, signed off by R022. R006 and R007 were stopped after the third routing pass, too early
+R022 is ``make release`` as one command from a clean clone, release bars included; its databases are identical to R021's. R023 measured R022's databases only (no row). R024's ECO revision was built on R022's base; (1) its sign-off failed lvs, levels and record only because the development build's partition GDS postdates the partition's sign-off. R025 rebuilt the base with the new partition budgets at THREADS=6; (2) its top failed sign-off's antenna check on one net; its worst removal check is +0.01 ns. R026 rebuilt both levels with the top timed through the partition's budget view (partition at THREADS=6, the rest at THREADS=8), outside a release run and without --record; (3) its ECO revision's sign-off passed 31 checks and failed only record, because the development copy's runs/signoff.csv held the figures of an earlier run of that level in the same copy, which had stopped for want of its databases; a run with --record writes them. R027 is ``make release`` of release 1.1 as one command from a clean clone at THREADS=8, release bars and hand-off included; its databases are identical to R026's, and its figures are its own recorded runs'. Release 1.0 is commit f4fe75f, signed off by R022; release 1.1 is commit d5b0b3d, signed off by R027. R006 and R007 were stopped after the third routing pass, too early
 (R006 says why). R003's partition
 figures after its tree are the flow's report from before its post-tree repair
 (the repair did not exist yet); R003 explains them.
@@ -156,7 +160,7 @@ Overflow is the flow's global-routing report. Antenna nets are sign-off's count,
 top, where the flow's diode round gives it. The records give no overflow for the R012 and R013 rounds or
 the ECO revisions, no DRC count or area for those rounds and the R015 flow top, no hold for the R013
 round, and no antenna count for R019, although its sign-off passed the antenna check on the base and the
-ECO revision. R020's and R021's antenna figures are sign-off's passing antenna check. R021's base rows equal R020's (identical databases), so the burn-down table lists only its ECO revision. R022 has no row, since its databases are identical to those of R021. R024's ECO revision is built on R022's base; R025's round is a trial rebuild of the base at THREADS=6 with the new partition budgets, and its hold figure is the worst hold check (its worst removal check is +0.01 ns). R026's flow row is sign-off's slack check of the routed top before its repair round, through the flow's views; its ECO row is that revision's sign-off run. R017 has no row, since its databases are identical to those of R015.
+ECO revision. R020's and R021's antenna figures are sign-off's passing antenna check. R021's base rows equal R020's (identical databases), so the burn-down table lists only its ECO revision. R022 has no row, since its databases are identical to those of R021. R024's ECO revision is built on R022's base; R025's round is a trial rebuild of the base at THREADS=6 with the new partition budgets, and its hold figure is the worst hold check (its worst removal check is +0.01 ns). R026's flow row is sign-off's slack check of the routed top before its repair round, through the flow's views; its ECO row is that revision's sign-off run. R027 has no row, since its databases are identical to those of R026 (its recorded sign-off gives the same figures). R017 has no row, since its databases are identical to those of R015.
 
 The steps were as follows:
 
@@ -194,3 +198,5 @@ The steps were as follows:
   budget of channel 1's lane request by 0.430 ns through the flow's view of the partition.
 - R026 timed the top's flow and repair round through the budget view too, which kept every partition
   pin within its budget, and its repair round no longer takes the platform's dont-use cells.
+- R027 built release 1.1 with make release from a clean clone; its databases repeat R026's, every level
+  passes under the release bars, and both hand-off folders pass their check.

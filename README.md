@@ -9,122 +9,119 @@ buffer, checks and generates a CRC-32 per sector, and returns completions in
 submission order. The channel port is hardened once as the partition `dpm_chan` and
 placed twice; everything else is the top level `dpm`.
 
-<img src="runs/images/r020_base_small.png" alt="Base revision of the top, routed, runs R020 to R022" width="480">
+<img src="runs/images/r027_eco_final.png" alt="ECO revision of the top, routed, release 1.1 (run R027)" width="480">
 
 ## Status
 
-Release 1.0 is commit f4fe75f, built and signed off by run R022:
-`make release` as one command, from a clean clone at THREADS=8 with an empty
-HOME, in 5 h 21 min. Every level gives SIGNOFF PASS under the release bars,
-and every own check of that release passes (runs/r022_release_run.rst). The
-RTL is frozen at commit bc34d70. The figures in the table below are R022's.
+Release 1.1 is commit d5b0b3d, built and signed off by run R027: `make
+release` as one command, from a clean clone at THREADS=8 with an empty HOME,
+in 4 h 54 min. Every level gives SIGNOFF PASS with --record and under the
+release bars, every own check of both revisions passes, the partition budget
+check among them, and both hand-off folders pass their check
+(runs/r027_release_run.rst). The RTL is frozen at commit bc34d70. The
+figures in the table below are R027's. Release 1.0 is commit f4fe75f (run
+R022).
 
-Release 1.1 is not yet made. Since 1.0, the sources changed as follows, and
-no `make release` has run on them:
+Release 1.1 changes no target, locked limit or RTL. From 1.0, it changes the
+following:
 
-- `make budget-check` times both levels flat and holds every pin of both
-  partition copies to the partition's port budgets. R022's routed top used up
-  to 1.94 ns more than the first release's budgets allowed (part entry, the
-  formatter ports, scan_in, the shift-mode reset, and hold on registered
-  outputs), unseen because the partition had time to spare. The partition's
-  budgets were derived again from those figures (specification, section 9.4);
-  R022's top and partition netlist meet them, and a partition built with them
-  gave SIGNOFF PASS (runs R023 and R025). The base is therefore rebuilt in
-  release 1.1, with the same RTL.
-- The top's and the ECO revision's sign-off and the hand-off read new views
-  of the partition (`make chan-views`), whose checks are measured with the
-  derates over the data and clock edges, clock gate enables included. The
-  flow's write_timing_model views were up to 0.56 ns optimistic at a partition
-  pin (0.73 ns on an ECO trial's grant); the new views agree with flat timing
-  within 3 ps at the inputs and 43 ps at the outputs (run R023,
-  `make view-compare`). R022's base top gives +0.133 ns setup and +0.146 ns
-  hold through them, as through the old views.
-- The ECO rounds time the partition with a view that states its budgets, and
-  ECO A sizes channel 1's grant return and level repeaters. On R022's base,
-  ECO A then keeps every budget, channel 1's grant with +0.763 ns where the
-  base has +0.427 ns and R022's ECO revision missed it (run R024); ECO A adds
-  50 cells and moves 42 (0.05%), ECO B adds 19.
-- `make release` ends with `make handoff` on its own build.
-- The top's flow and repair round time the partition's setup through the same
-  budget view, written by `make chan-abstract`, so that their repair holds
-  every partition pin to its budget. A rebuilt base (run R026, not a release
-  run) passes the budget check in all four runs, with channel 1's
-  lane_req_bank[1] at +0.745 ns where R025's top, timed through the flow
-  view, missed by 0.430 ns; its top gives SIGNOFF PASS (31 checks, setup
-  +0.130 ns, hold +0.150 ns).
-- The repair and ECO rounds set the platform's dont-use list, which their
-  repair had ignored: R026's first repair round put a probe cell with a met5
-  shape on a supply strap. The partition's sign-off configuration now holds
-  the port budgets of specification 9.4, which CI's early check asked for.
+- The partition's port budgets (specification, section 9.4) were derived
+  again from what the routed tops take: R022's top used up to 1.94 ns more
+  than the first budgets allowed (part entry, formatter ports, scan_in, the
+  shift-mode reset, hold on registered outputs), unseen because the partition
+  had time to spare (run R023).
+- `make budget-check`, an own check of both revisions, times both levels
+  flat and holds every pin of both partition copies to those budgets, func
+  and shift, setup at ss and hold at ff, from each copy's mean register clock
+  arrival. In R027 every pin keeps its budget on both revisions (closest:
+  base +0.213 ns setup at u_chan1/stat_valid and +0.044 ns hold at
+  u_chan0/stat_error; channel 1's grant +1.165 ns on the base and +0.231 ns on
+  the ECO revision, where R022's missed by 0.57 ns).
+- The top's flow, its repair round and the ECO rounds time the partition's
+  setup through a budget view that states those budgets, so their repair
+  keeps them (R024, R026). ECO A sizes channel 1's grant return and level
+  repeaters against it.
+- The top's and the ECO revision's sign-off and the hand-off read sign-off
+  views of the partition (`make chan-views`), with checks measured in its
+  netlist with the derates and the driven edge, clock gate enables included.
+  The flow's write_timing_model views had been up to 0.56 ns optimistic
+  (R023). `make view-compare` measures every pin against flat timing: in
+  R027 the views are within 51 ps in setup and 35 ps in hold, on both
+  revisions (see Open work).
+- The repair and ECO rounds set the platform's dont-use list, and `make
+  release` ends with `make handoff` on its own build.
 
-| Target | Limit | Measured | Source |
+| Target | Limit | Measured (R027) | Source |
 |---|---|---|---|
-| Sustained host rate, dual read | at least 0.95 beat per cycle | 0.9989 | bench run test=workload, R021 and R022 |
-| Mid-sector formatter stalls | none | 0 | bench run test=workload, R021 and R022 |
-| Size | about 36,000 cells (estimate) | 22,861 at the top and 8,518 in each partition copy at synthesis, 39,897 in all | sign-off size check, R021 and R022 |
-| Outline | die at most 6,240,000 um2 | 6,236,570 um2 (3092.8 x 2016.5 um); core 3072.3 x 1993.8 um, aspect 1.54 | sign-off figures, R021 and R022 |
-| Starting utilization | 44% | 44.04% | utilization.py, R021 and R022 |
-| Flops behind clock gates | at least 90% | 99.7% flat (7,533 of 7,552); 100% in the partition | gated_share.py, R021 and R022 |
-| Setup at ss_100C_1v60, 13.333 ns, OCV | met | partition +0.221 ns; top +0.133 ns after the repair round; flat +0.108 ns; ECO revision +0.139 ns | sign-off and flat_timing.tcl, R021 and R022 |
-| Hold at ss and ff | met | partition +0.169 ns; top +0.146 ns; flat +0.150 ns at ff_n40C_1v95; ECO revision +0.145 ns | sign-off and flat_timing.tcl, R021 and R022 |
-| Clock insertion delay, flat | at most 3.5 ns | 2.993 ns at ss (apb_pclk 2.214 ns), 1.112 ns at ff | flat_clock.tcl, R021 and R022 |
-| Routing congestion | no overflow, channels at most 60% | 0 overflow at 14.84% of the tracks | global route, R020 (same database in R021 and R022) |
-| Idle power over full-load power | at most 15% | 1.99% | idle_power.py, R021 and R022 |
-| Static IR drop per rail, both levels added | 2.5% (1.75% top, 0.75% partition) | VDD 0.221%, VSS 0.235% (top 0.213% and 0.224%, partition 0.008% and 0.012%), fed only at the met5 strap ends on the west and east edges | sign-off ir and ir_total.py, R021 and R022 |
-| DRC, LVS, antennas | clean | partition, base top and ECO revision clean (density not checked) | sign-off, R021 and R022 |
-| Scan shift, every chain | all chains shift | 16 of 16 flat, 2 of 2 partition, 16 of 16 top | scan-sim, R021 and R022 |
-| Control outputs after reset (four-state) | none unknown | 20 of 20 known | reset-sim, R021 and R022 |
-| Macros, partitions, pins on the final top | as placed | held on base and ECO revision | macros-final, R021 and R022 |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks; under --release 28 | R022 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, after the repair round; under --release 31 | R022 |
-| ECO A alone on the base | at most 150 cells added, 1% moved, equivalent to its RTL, clock tree frozen | 57 added, 0 removed, 19 resized, 8 moved (0.025%); equivalent to the RTL with ECO A's patch; clock tree unchanged but its 6 new flops | dpm_eco_a (logic, placement, bench, goals), R021 and R022 |
-| ECO B on ECO A's result | same | 23 added, 2 removed, 0 resized, 0 moved; clock tree unchanged but its 6 new flops | dpm_eco, R021 and R022 |
-| ECO revision sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks (setup +0.139 ns, hold +0.145 ns, 314,658 um2, 97.8 mW); under --release 32 | R022 |
+| Sustained host rate, dual read | at least 0.95 beat per cycle | 0.9989 | bench run test=workload |
+| Mid-sector formatter stalls | none | 0 | bench run test=workload |
+| Size | about 36,000 cells (estimate) | 22,861 at the top and 8,518 in each partition copy at synthesis, 39,897 in all | sign-off size check |
+| Outline | die at most 6,240,000 um2 | 6,236,570 um2 (3092.8 x 2016.5 um); core 3072.3 x 1993.8 um, aspect 1.54 | sign-off figures |
+| Starting utilization | 44% | 44.04% | utilization.py |
+| Flops behind clock gates | at least 90% | 99.7% flat (7,533 of 7,552; ECO revision 7,543 of 7,564); 100% in the partition | gated_share.py |
+| Setup at ss_100C_1v60, 13.333 ns, OCV | met | partition +0.254 ns; top +0.130 ns after the repair round; flat +0.135 ns; ECO revision +0.108 ns, flat +0.113 ns | sign-off and flat_timing.tcl |
+| Hold at ss and ff | met | partition +0.061 ns; top +0.150 ns; flat +0.150 ns at ff_n40C_1v95; ECO revision +0.138 ns | sign-off and flat_timing.tcl |
+| Partition port budgets at both copies' pins | every pin kept | base: setup +0.213 ns (u_chan1/stat_valid), shift setup +1.299 ns, hold +0.044 ns (u_chan0/stat_error); ECO revision: the same worst pins, shift setup +1.270 ns, channel 1's grant +0.231 ns and lane_req_bank[1] +0.419 ns | budget_check.tcl |
+| Clock insertion delay, flat | at most 3.5 ns | 3.043 ns at ss (apb_pclk 1.854 ns); ECO revision 3.041 ns (apb_pclk 1.885 ns) | flat_clock.tcl |
+| Routing congestion | no overflow, channels at most 60% | 0 overflow at 14.93% of the tracks; channels at most 25.8% | global route; channel_tracks.py |
+| Idle power over full-load power | at most 15% | 1.83% (ECO revision 1.85%) | idle_power.py |
+| Static IR drop per rail, both levels added | 2.5% (1.75% top, 0.75% partition) | VDD 0.224%, VSS 0.234% (top 0.214% and 0.224%, partition 0.010% each); ECO revision the same, fed only at the met5 strap ends on the west and east edges | sign-off ir and ir_total.py |
+| DRC, LVS, antennas | clean | partition, base top and ECO revision clean (density not checked) | sign-off |
+| Scan shift, every chain | all chains shift | 16 of 16 flat, 2 of 2 partition, 16 of 16 top, both revisions | scan-sim |
+| Control outputs after reset (four-state) | none unknown | 20 of 20 known, both revisions | reset-sim |
+| Macros, partitions, pins on the final top | as placed | held on base and ECO revision | macros-final |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks; under --release 28 | signoff |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, after the repair round (314,517 um2, 98.05 mW); under --release 31 | signoff |
+| ECO A alone on the base | at most 150 cells added, 1% moved, equivalent to its RTL, clock tree frozen | 50 added, 0 removed, 42 resized, 15 moved (0.046%); equivalent to the RTL with ECO A's patch; clock tree unchanged but its 6 new flops | dpm_eco_a (logic, placement, bench, goals) |
+| ECO B on ECO A's result | same | 19 added, 3 removed, 0 resized, 0 moved; clock tree unchanged but its 6 new flops | dpm_eco |
+| ECO paths, flat setup at ss | no less than the base's worst path (+0.135 ns) | through the ECOs' cells +0.751 ns, into u_chan0 / u_chan1 pins +0.463 / +0.438 ns | eco_margins.tcl |
+| ECO revision sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks (setup +0.108 ns, hold +0.138 ns, 315,981 um2, 98.14 mW); under --release 32 | signoff |
 
 Open work:
 
-- Release 1.1 has not been built: `make release` from a clean clone, at
-  THREADS=8, is the remaining step. R026 rebuilt the base and its ECO
-  revision from these sources outside a release run: SIGNOFF PASS on the
-  partition and the top, and on the ECO revision 31 checks passed with only
-  record failing, for want of the figures that --record writes. ECO A added
-  50 cells and moved 15, ECO B added 19; every pin kept its budget (channel
-  1's grant +0.231 ns), and the worst flat path through the ECO's cells has
-  +0.751 ns, into a partition pin +0.438 ns, against +0.135 ns for the
-  base's worst path (runs/r026_budget_view_base.rst).
-- The partition's sign-off views can be up to 51 ps optimistic at its
-  outputs in setup and 35 ps in hold (R026; 44 ps and 43 ps on R022's base),
+- The partition's sign-off views are up to 51 ps optimistic against flat
+  timing at its outputs in setup (u_chan1/lane_req_wdata[7], 7.9 ns of
+  slack) and 35 ps in hold (u_chan0/tx_data[31]), on both revisions of R027,
   because a view lumps the partition's internal wire into its pin capacitance
   and drives the top's net from a table. Every pin over 20 ps is an output
-  with 7.4 ns or more of setup slack. The integration notes ask for 60 ps of
-  margin at the partition outputs where the chip reads the views.
+  (5 in setup, 19 in hold on the base and 20 on the ECO revision); the
+  inputs agree within 11 ps, channel 1's grant within 2 ps. The integration notes ask for
+  60 ps of margin at the partition outputs where the chip reads the views.
+- The ECO revision's worst flat path (+0.113 ns) is the base's own
+  host_wr_valid path into host lane 0's clock gate, 22 ps below the base's
+  +0.135 ns: nets that the ECO rounds routed again beside two of its
+  repeater nets add about 3 fF of coupling to each (runs/r027_release_run.rst).
+  It is no ECO path and it passes.
 - The top's own hand-off Liberty is still write_timing_model's, without the
   derates on its checks, and is for planning only.
-- The smallest budget margins on R022's top were rx_data hold (+0.035 ns)
-  and rx_ready and scan_in setup (+0.08 ns) with the budgets tried first; the
-  committed budgets give them 0.1 to 0.3 ns more, and a rebuilt top may move
-  them.
+- The closest budget margins are the status inputs' hold (+0.044 ns at
+  u_chan0/stat_error) and the registered outputs' hold (+0.063 ns at
+  u_chan0/ring_chan_done[5]); a rebuilt top may move them.
 - Mutants of the partition: 31 (u_rx.stage_valid never reset) survives every
   bench, because the inbound stage clears at the first clock edge inside
   every legal core reset and reaches no port before it. 101 (the ring's busy
   term stuck at 1, which keeps its clock gate open) and 103 (stall never
   reset) show only inside the design, which the sign-off does not let the
   main bench reach; the extra bench catches both, and 91, but it does not
-  count at a release. The release bars pass (main bench 29 of 30, and 18 of
-  20 in control logic, R021). At the top, 93 and 106 survive because their proofs
-  do not finish in time; earlier runs proved them equivalent.
-- The rtl check leaves 76 of 13,944 compare points of the top (76 of 13,962
-  in ECO A, 74 of 13,979 in the ECO revision) to 20,000 cycles of random
-  simulation rather than a proof (R021).
-- Four logic cells of the APB slave and the order queue lie inside channel
-  keep-outs at the channel mouths after the repair round (macros-final lists
-  them). The placement-stage rule holds.
+  count at a release. The release bars pass (main bench 96.7%, control logic
+  90%, R027). At the top, 93 and 106 survive because their proofs do not
+  finish in time; earlier runs proved them equivalent.
+- The rtl check leaves 76 of 13,940 compare points of the top (76 of 13,958
+  in ECO A, 74 of 13,975 in the ECO revision) to 20,000 cycles of random
+  simulation rather than a proof (R027).
+- Two cells lie inside channel keep-outs after the repair round in R027, an
+  APB read data flop (u_apb/apb_prdata[25]) and a clock load cell
+  (clkload54), at the south channel mouth, and seven in the ECO revision,
+  six of them ECO B's CHAN_STATUS decode cells and write data flops, placed
+  beside their anchor cells in the APB slave (macros-final lists them; four
+  in R021). The placement-stage rule holds.
 - The ECO round extracts the routed top once in its own session to size the
   routed paths, and an extraction rewrites the wires it measures (it broke
   the next round's routing when it came last, see R021); sign-off's DRC, LVS
   and routing checks judge each result. Its antenna buffers are collected by
-  name, so round B also frees round A's antenna buffers for legalisation
-  (none moved in R021).
+  name, so round B also frees round A's antenna buffers for legalisation.
+- KLayout's density rules are not run; the chip's density check and fill
+  must cover the block.
 
 ## Hand-off views
 
@@ -134,7 +131,9 @@ build/handoff/base and build/handoff/eco and checks each folder flat in sta
 as in its manifest). It needs sign-off's extraction of every level under
 build/signoff. The top's LEF carries the antenna areas of the cells on each
 pin's net; the 28 write data bits that the top leaves unread carry none.
-In R021 both folders passed their check (23 files each; the base's at commit 4be692e, the ECO revision's at 0e543d3, which gave it its own list of unread inputs). The integration datasheet (doc/integration.rst) describes them.
+In R027, `make release` ran `make handoff` on its own build and both folders
+passed their check (23 files each, commit d5b0b3d). The integration datasheet
+(doc/integration.rst) describes them.
 
 ## Layout of the repository
 

@@ -63,7 +63,7 @@ following:
 | Hold at ss and ff | met | partition +0.061 ns; top +0.150 ns; flat +0.150 ns at ff_n40C_1v95; ECO revision +0.138 ns | sign-off and flat_timing.tcl |
 | Partition port budgets at both copies' pins | every pin kept | base: setup +0.213 ns (u_chan1/stat_valid), shift setup +1.299 ns, hold +0.044 ns (u_chan0/stat_error); ECO revision: the same worst pins, shift setup +1.270 ns, channel 1's grant +0.231 ns and lane_req_bank[1] +0.419 ns | budget_check.tcl |
 | Clock insertion delay, flat | at most 3.5 ns | 3.043 ns at ss (apb_pclk 1.854 ns); ECO revision 3.041 ns (apb_pclk 1.885 ns) | flat_clock.tcl |
-| Routing congestion | no overflow, channels at most 60% | 0 overflow at 14.93% of the tracks; channels at most 25.8% | global route; channel_tracks.py |
+| Routing congestion | no overflow, channels at most 60% | 0 overflow at 14.93% of the tracks; channels at most 25.8% (`make channel-check` on the release build, after the run) | global route; channel_tracks.py |
 | Idle power over full-load power | at most 15% | 1.83% (ECO revision 1.85%) | idle_power.py |
 | Static IR drop per rail, both levels added | 2.5% (1.75% top, 0.75% partition) | VDD 0.224%, VSS 0.234% (top 0.214% and 0.224%, partition 0.010% each); ECO revision the same, fed only at the met5 strap ends on the west and east edges | sign-off ir and ir_total.py |
 | DRC, LVS, antennas | clean | partition, base top and ECO revision clean (density not checked) | sign-off |

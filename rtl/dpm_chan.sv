@@ -72,6 +72,7 @@ module dpm_chan (
   logic        rx_in_sector;
   logic        rx_idle;
   logic        rx_busy;
+  logic        rx_open;
 
   logic        flush;
   logic [4:0]  outbound_count;
@@ -127,6 +128,7 @@ module dpm_chan (
     .clk          (rx_clk),
     .rst_n        (rst_n),
     .hold         (hold),
+    .part_open    (rx_open),
     .rx_valid     (rx_valid),
     .rx_ready     (rx_ready),
     .rx_data      (rx_data),
@@ -201,6 +203,7 @@ module dpm_chan (
     .lane_gnt       (lane_gnt),
     .ring_chan_done (ring_chan_done),
     .ring_host_done (ring_host_done),
+    .rx_open        (rx_open),
     .evt_stat_valid (evt_stat_valid),
     .evt_stat_entry (evt_stat_entry),
     .evt_stat_error (evt_stat_error),

@@ -47,6 +47,7 @@ module dpm_chan_ring (
   output logic        evt_crc_valid,
   output logic [5:0]  evt_crc_entry,
 
+  output logic        rx_open,
   output logic        idle,
   output logic        rx_pop_enable,
   output logic        busy
@@ -118,6 +119,9 @@ module dpm_chan_ring (
   logic        skip;
   logic [3:0]  ring_sector;
   logic [4:0]  in_flight;
+  logic [2:0]  read_parts;
+  logic        read_accept;
+  logic        read_finish;
 
   // ------------------------------------------------------------------
   // Part and status queues
@@ -394,6 +398,27 @@ module dpm_chan_ring (
       fault_boundary <= record_boundary;
     end
   end
+
+  // ------------------------------------------------------------------
+  // Read parts held
+  // ------------------------------------------------------------------
+
+  // Read parts queued or active, at most five. The inbound path keeps a
+  // formatter word only while there is one.
+  assign read_accept = part_accept & ~part_write;
+  assign read_finish = part_finish & ~active_write;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_parts <= '0;
+    end else if (read_accept & ~read_finish) begin
+      read_parts <= read_parts + 1'b1;
+    end else if (read_finish & ~read_accept) begin
+      read_parts <= read_parts - 1'b1;
+    end
+  end
+
+  assign rx_open = (read_parts != 3'd0);
 
   // ------------------------------------------------------------------
   // CRC events

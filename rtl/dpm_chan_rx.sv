@@ -7,6 +7,7 @@ module dpm_chan_rx (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        hold,
+  input  logic        part_open,
 
   input  logic        rx_valid,
   output logic        rx_ready,
@@ -34,6 +35,7 @@ module dpm_chan_rx (
   logic        ready_q;
   logic        ready_next;
   logic        take;
+  logic        keep;
   logic [10:0] word_count;
   logic        check_word;
 
@@ -57,8 +59,12 @@ module dpm_chan_rx (
   // Formatter handshake
   // ------------------------------------------------------------------
 
+  // A word taken while the channel holds no read part (the rest of a
+  // sector cut by a core reset) is dropped: it reaches neither the frame
+  // count, the CRC check nor the FIFO.
   assign rx_ready   = ready_q & ~hold;
   assign take       = rx_valid & rx_ready;
+  assign keep       = take & part_open;
   assign check_word = (word_count == CHECK_INDEX);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -66,15 +72,15 @@ module dpm_chan_rx (
       word_count  <= '0;
       stage_valid <= 1'b0;
     end else begin
-      stage_valid <= take;
-      if (take) begin
+      stage_valid <= keep;
+      if (keep) begin
         word_count <= check_word ? '0 : word_count + 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (take) begin
+    if (keep) begin
       stage_data      <= rx_data;
       stage_check     <= check_word;
       stage_misframed <= rx_last ^ check_word;
@@ -160,7 +166,7 @@ module dpm_chan_rx (
   // A word taken now is pushed two edges later, so ready stays low unless
   // the FIFO can hold it with no pop counted.
   assign filled     = level + {4'd0, push_word};
-  assign ready_next = take ? (filled < 5'd15) : (filled < 5'd16);
+  assign ready_next = keep ? (filled < 5'd15) : (filled < 5'd16);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

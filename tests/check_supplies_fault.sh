@@ -5,11 +5,23 @@
 # ------------------------------------------------------------------
 set -uo pipefail
 
-design=${1:?usage: check_supplies_fault.sh GRID_ODB}
+design=${1:?usage: check_supplies_fault.sh GRID_ODB [MASTER]}
+master=${2:-}
 work=$(mktemp -d)
+
+# Disconnect a power pin of the first instance, or of the first of MASTER
 cat > "$work/fault.tcl" <<TCL
 read_db $design
-set inst [lindex [[ord::get_db_block] getInsts] 0]
+set inst ""
+foreach candidate [[ord::get_db_block] getInsts] {
+  if {"$master" eq "" || [[\$candidate getMaster] getName] eq "$master"} {
+    set inst \$candidate
+    break
+  }
+}
+if {\$inst eq ""} {
+  error "fault: no instance of $master"
+}
 foreach iterm [\$inst getITerms] {
   if {[[\$iterm getMTerm] getSigType] eq "POWER"} {
     \$iterm disconnect

@@ -48,3 +48,6 @@ foreach net_name {VDD VSS} {
   }
   puts "supply_pins: $net_name has $ends pins at met5 strap ends"
 }
+
+# Supply check on the grid as the chip will feed it
+source [file join [file dirname [file normalize [info script]]] .. scripts check_supplies.tcl]

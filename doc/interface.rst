@@ -117,8 +117,11 @@ cpl_valid stays 1 with its tag and status until cpl_ready. A read completes
 only after all of its beats have been taken on host_rd and every part's status
 has arrived. A write completes only after all of its data have been taken on
 host_wr and written to the buffer, and every part's status has arrived, also
-when a part failed. The status bits are the OR over the command's parts, as in
-the following table.
+when a part failed. With the completion port free, cpl_valid rises 4 cycles
+after the command's last part status or its last beat taken on host_rd,
+whichever comes later. A failed write whose status came before its last beat
+taken on host_wr completes 8 to 9 cycles after that beat. The status bits are
+the OR over the command's parts, as in the following table.
 
 ===  ============  ==============================================================
 Bit  Name          Set when
@@ -156,12 +159,13 @@ s = 4 + band_code, sector lba goes to actuator lba[s] at the actuator LBA
 the parts of actuator k are offered in command order and in LBA order. A part
 is offered on seqk_part_valid only after channel k has queued it, so its status
 can come back at any time after the sequencer takes it. Channel k holds up to
-four parts besides the one it is working on, so while it cannot finish a part,
-sequencer k is offered at most five parts of actuator k.
+four parts besides the one it is working on, so sequencer k is offered at most
+five parts of actuator k whose data have not all passed the channel, and at most
+eight whose status has not come back.
 
 The sequencer gives exactly one status per part, in part order, as a one-cycle
-pulse of seqk_stat_valid. For a read part the status comes after the formatter
-has sent the part's last whole sector. For a write part it comes after the
+pulse of seqk_stat_valid. For a read part the status comes at least one cycle
+after the transfer of the CRC word of the part's last whole sector. For a write part it comes after the
 formatter has taken the part's last CRC word, or after it has stopped taking the
 part's data on an error. An error status must come before the formatter moves
 any word of a later part, because the block counts the sectors that a failed
@@ -197,16 +201,24 @@ rx_last, or that has rx_last on an earlier word fails, and the next word starts 
 new sector regardless. The formatter sends the sectors of read parts in part
 order and finishes every sector it starts. rx_ready is 1 while the block is out
 of reset, no self-test runs and the 16-word inbound FIFO has room. It does not
-wait for a part. A cycle with rx_valid 1 and rx_ready 0 inside a sector (words 2
-to 1025) is a stall, shown in CHAN_STATUS.
+wait for a part. A word taken while the channel holds no read part, such as the
+rest of a sector cut by a core reset, is dropped and reaches no later part. A
+cycle with rx_valid 1 and rx_ready 0 inside a sector (words 2 to 1025) is a
+stall, shown in CHAN_STATUS.
 
 On tx, a sector starts only when the host has sent all of its data and 8 of its
 words wait in the block, and tx_last marks the generated CRC word. A cycle with
-tx_ready 1 and tx_valid 0 inside a sector is a stall. After a write part's
-error status the formatter must take no more words of that part. tx_valid can
-stay 1 with words of the failed part for up to three cycles, counting the cycle
-of the status, and then falls without a transfer. The part's remaining words
-are dropped, and the next part's words follow only after the flush.
+tx_ready 1 and tx_valid 0 inside a sector is a stall, also shown in CHAN_STATUS.
+Both stalls can also occur while the ring has room, when other lanes that start
+and stop often, such as a host lane fed by short bursts of write beats, take
+more than one of the channel's bank slots per sector.
+
+After a write part's error status the formatter must take no more words of that
+part. tx_valid can stay 1 with words of the failed part for up to three cycles,
+counting the cycle of the status, and then falls without a transfer. The part's
+remaining words are dropped, and the next part's words follow only after the
+flush. An error status that comes after the formatter has taken the part's last
+CRC word flushes nothing.
 
 7 Host data port
 ================
@@ -239,13 +251,17 @@ Read beats follow these rules:
 * a sector that a failed read part did not deliver is still sent, with stale
   data, and its command completes with the media error bit.
 
+With the host lane, the banks and the host port free, a sector's first beat is
+on host_rd 12 cycles after its CRC word is taken.
+
 Write beats carry the data of write commands in the order the commands were
 accepted, and in LBA order within a command, 512 beats per sector. The host
 sends every sector of every write command, also when a part of it fails.
-host_wr_ready is 1 only when the host lane of the next beat's actuator has
-reached that beat's part, having read every earlier read sector of the
-actuator from the buffer, and has room for the beat. It is 0 while a self-test
-runs.
+host_wr_ready is 1 only when the host lane of the next beat's actuator is
+writing that beat's part or the actuator's previous write part, and has room for
+the beat. A beat taken early waits in the lane, and write data enter the buffer
+only after the lane has read every earlier read sector of the actuator.
+host_wr_ready is 0 while a self-test runs.
 
 8 APB port and registers
 ========================
@@ -268,7 +284,8 @@ apb_pready       out  1      apb_pclk  10 ns   Ends the access phase
 apb_pslverr      out  1      apb_pclk  10 ns   Error, valid with apb_pready
 ===============  ===  =====  ========  ======  =====================================================
 
-Every access has wait states. An access to a core register crosses to clk and
+A RESET_STATUS access and a refused CTRL write end with no wait state. Every
+other access has wait states. An access to a core register crosses to clk and
 back through a four-phase handshake, which takes a few cycles of apb_pclk. The
 count is not fixed, and the bench measures it. Every access, RESET_STATUS
 included, waits with apb_pready 0 while the APB half is in reset and while the
@@ -321,15 +338,16 @@ STATUS        9      split_idle      RO      1      No command being cut, part q
 STATUS        10     host_idle       RO      1      No host part queued or in progress
 STATUS        12:11  chan_idle       RO      0b11   Bit 11 channel 0, bit 12 channel 1 idle (no part, FIFOs empty)
 CHAN_STATUS   4:0    ch0_level       RO      0      Channel 0 inbound FIFO level, 0 to 16
-CHAN_STATUS   5      ch0_stall       RO      0      Channel 0 stalled mid-sector in the cycle sampled
+CHAN_STATUS   5      ch0_stall       RO      0      Channel 0 stalled mid-sector on rx or tx in the cycle sampled
 CHAN_STATUS   12:8   ch1_level       RO      0      Channel 1 inbound FIFO level
-CHAN_STATUS   13     ch1_stall       RO      0      Channel 1 stalled mid-sector in the cycle sampled
+CHAN_STATUS   13     ch1_stall       RO      0      Channel 1 stalled mid-sector on rx or tx in the cycle sampled
 CHAN_STATUS   17:16  reserved        RO      0      Read 0, writes ignored
 MBIST_CTRL    0      start           WO      0      Write 1 to start the self-test. Ignored while an earlier start is
                                                     checked or a test runs. Reads 0
 MBIST_STATUS  0      running         RO      0      From a start until the test ends or is refused
-MBIST_STATUS  1      done            RO      0      The last test that ran has ended. Cleared by a start
-MBIST_STATUS  2      pass            RO      0      The last test that ran found no fault. Cleared by a start
+MBIST_STATUS  1      done            RO      0      The test of the last start has ended. Cleared by every start that
+                                                    is not ignored, a refused one included
+MBIST_STATUS  2      pass            RO      0      The test of the last start found no fault. Cleared as done
 MBIST_STATUS  3      refused         RO      0      The last start was refused. Cleared by a start
 MBIST_STATUS  15:8   bank_fail       RO      0      Bit k: bank k read a wrong value. Cleared when a test starts running
 RESET_STATUS  0      core_reset      RW1C    1      Set by an APB reset and while the core is in reset, kept until
@@ -355,7 +373,9 @@ cpl_valid          0                       Outstanding commands never complete  
 seqk_part_valid    0                       0 until a new command is cut                    Unchanged          Unchanged
 seqk_stat_*        Ignored                 A status with no outstanding part is ignored    Unchanged          Unchanged
 chk_rx_ready       0                       1 from the third or fourth clk edge after       Unchanged          Unchanged
-                                           rst_n rises, no part needed
+                                           rst_n rises, no part needed. Words taken
+                                           before the channel holds a read part are
+                                           dropped
 chk_tx_valid       0                       0 until a new write sector is ready             Unchanged          Unchanged
 host_rd_valid      0                       0 until a new read sector is ready              Unchanged          Unchanged
 host_wr_ready      0                       0 until a new write part's data are due         Unchanged          Unchanged

@@ -259,19 +259,23 @@ safe view.
 -----------
 
 The ring holds two sectors per actuator, so on a disk read the channel may run
-up to 2048 words ahead of the host lane. A sector becomes readable after a
-hand-over of about 15 cycles (CRC result, commit, pointer registers across the
-die and the lane's first request, estimate). The host lane can therefore fall
-about 1010 cycles behind the formatter before the ring holds the channel back.
+up to 2048 words ahead of the host lane. A sector is handed over in a few
+cycles (CRC result, commit, pointer registers across the die and the lane's
+first request), and with the lane, the banks and the host port free its first
+beat is on host_rd 12 cycles after its CRC word is taken (*Dual-Actuator Data
+Path Manager: Interface*, section 7). The host lane can therefore fall about
+1010 cycles behind the formatter before the ring holds the channel back.
 
 The inbound FIFO holds 16 words. A bank conflict costs a channel at most three
 slots, and each sector returns one spare cycle, so the FIFO absorbs five
 worst-case conflicts in a row and sustained streaming needs fewer than one lost
 channel slot per sector on average. rx_ready falls only when the FIFO is full.
 If the host stops reading for more than about 1000 cycles, rx_ready falls in
-mid-sector. This is counted as a stall (CHAN_STATUS) and the data are kept. The
-bench run ``test=workload`` fails on any mid-sector stall and prints the peak
-FIFO level.
+mid-sector. This is counted as a stall (CHAN_STATUS) and the data are kept.
+Lanes that start and stop often, such as a host lane fed by short bursts of
+write beats, can take more than one of a channel's bank slots per sector, so rx
+and tx stalls can also occur while the ring has room. The bench run
+``test=workload`` fails on any mid-sector stall and prints the peak FIFO level.
 
 4.4 Parts that end with an error
 --------------------------------
@@ -300,7 +304,9 @@ channel then skips each remaining sector of the part, moving pos to the
 sector's end, as soon as the host has committed that sector. The host keeps
 sending the whole part, which is written to the ring normally. The command
 completes with the media error bit once the host has sent all of its data.
-Later parts are unaffected in both cases.
+A status that comes after the formatter has taken the part's last CRC word
+flushes nothing, and the next part goes on whole. Later parts are unaffected in
+both cases.
 
 5 Completion
 ============
@@ -582,7 +588,9 @@ RESET_STATUS.core_reset         Set, kept until written with 1                Se
 ==============================  ============================================  ========================================
 
 After a core reset, the formatters' rx_ready reopens as soon as the internal
-reset ends. The command port and part dispatch stay closed until CTRL.core_enable
+reset ends. A channel drops every word taken while it holds no read part, such
+as the rest of a sector that the reset cut, so such words reach neither its
+frame count, its CRC check, its inbound FIFO nor a later part. The command port and part dispatch stay closed until CTRL.core_enable
 is written with 1. That write is refused (PSLVERR, no effect) while
 RESET_STATUS.core_reset is 1, so firmware must first clear RESET_STATUS and
 reload BAND. Because an APB reset sets RESET_STATUS.core_reset as well,

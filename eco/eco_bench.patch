@@ -118,9 +118,9 @@
        end
      end
 +
-+    // Levels of the three words, and both overrun flags cleared by the reset
++    // Words dropped, and both overrun flags cleared by the reset
      wait_cycles(8);
-     apb_expect(REG_CHAN_STATUS, 32'h0000_0303, 32'h0003_3F3F);
+     apb_expect(REG_CHAN_STATUS, 32'd0, 32'h0003_3F3F);
  
 @@ -1720,6 +1766,7 @@
      int          trials;

@@ -738,6 +738,7 @@ module dpm_tb;
   int          sectors_taken [2] = '{0, 0};
   int          stray_words  [2] = '{0, 0};
   int          crc_wait     [2] = '{0, 0};
+  logic [32:0] cut_words    [2][$];
   logic        lockstep         = 1'b0;
   int          lead_delay   [2] = '{0, 0};
   int          catch_delay  [2] = '{0, 0};
@@ -857,6 +858,7 @@ module dpm_tb;
           if (!rx_holding[k] && stray_words[k] > 0) begin
             rx_word[k] = 32'h5A5A_0000 | 32'(stray_words[k]);
             rx_word_last[k] = 1'b0;
+            if (cut_words[k].size() > 0) {rx_word_last[k], rx_word[k]} = cut_words[k].pop_front();
             rx_holding[k] = 1'b1;
           end
         end
@@ -1671,9 +1673,9 @@ module dpm_tb;
       end
     end
     wait_cycles(8);
-    apb_expect(REG_CHAN_STATUS, 32'h0000_0303, 32'h0003_3F3F);
+    apb_expect(REG_CHAN_STATUS, 32'd0, 32'h0003_3F3F);
 
-    // A formatter goes on with its sector after the reset: the channel is busy with the tracker empty
+    // A formatter goes on with its sector after the reset: the words are dropped and the channel stays idle
     set_gaps(0, 0, 0, 0, 0, 0);
     for (int k = 1; k >= 0; k--) begin
       logic        ran;
@@ -1690,14 +1692,14 @@ module dpm_tb;
       for (int waited = 0; waited < 200 && stray_words[k] > 0; waited++) @(posedge clk);
       if (stray_words[k] != 0) report_error($sformatf("formatter %0d words not taken after the core reset", k));
       wait_cycles(8);
-      apb_expect(REG_STATUS, (k == 0) ? 32'h0000_1700 : 32'h0000_0F00, 32'h0000_1F3F);
-      apb_expect(REG_CHAN_STATUS, (k == 0) ? 32'h0000_0005 : 32'h0000_0500, 32'h0003_3F3F);
+      apb_expect(REG_STATUS, 32'h0000_1F00, 32'h0000_1F3F);
+      apb_expect(REG_CHAN_STATUS, 32'd0, 32'h0003_3F3F);
       start_selftest(ran, status);
-      if (status[3:0] != 4'b1000) report_error($sformatf("self-test start with channel %0d busy: MBIST_STATUS %h", k, status));
-      apb_expect(REG_STATUS, (k == 0) ? 32'h0000_1700 : 32'h0000_0F00, 32'h0000_1F3F);
+      if (status[3:1] != 3'b011) report_error($sformatf("self-test start after words dropped on channel %0d: MBIST_STATUS %h", k, status));
+      apb_expect(REG_STATUS, 32'h0000_1F00, 32'h0000_1F3F);
     end
 
-    // Traffic after a last reset clears the leftover words
+    // Traffic after a last reset
     @(posedge clk);
     #(1.0);
     rst_n = 1'b0;
@@ -2344,6 +2346,121 @@ module dpm_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Run 6, continued: the rest of a sector cut by a core reset, stray words
+  // ------------------------------------------------------------------
+
+  // Formatter k goes on with the sector it was sending: its next word alone, or
+  // every word left up to and including the CRC word
+  function automatic void queue_cut_words(int k, logic whole);
+    logic [47:0] lba;
+    logic [31:0] value;
+    logic [31:0] crc;
+    lba = exec_part[k].lba + 48'(exec_sector[k]);
+    crc = 32'hFFFF_FFFF;
+    cut_words[k].delete();
+    for (int word = 0; word < SECTOR_WORDS; word++) begin
+      value = data_word(1'(k), 1'b0, lba, word);
+      crc = crc_step(crc, value);
+      if (word >= exec_word[k] && (whole || word == exec_word[k])) cut_words[k].push_back({1'b0, value});
+    end
+    if (whole || cut_words[k].size() == 0) cut_words[k].push_back({1'b1, ~crc});
+    stray_words[k] = cut_words[k].size();
+  endfunction
+
+  // Variant a sends one word after the reset, b the rest of the sector, and c
+  // sends stray words after a completed read with no reset
+  task automatic cut_sector_case(byte variant, int k);
+    logic        ran;
+    logic [31:0] status;
+    logic [47:0] base;
+    int          id;
+    int          total;
+    int          first_ready;
+    int          waited;
+    base = 48'(k) << 10;
+    $display("cut sector: variant %c on channel %0d at %0d ns", variant, k, int'($realtime));
+
+    // Read of two sectors, cut in sector 0 or left to complete
+    id = queue_command(1'b0, 6'd1, base + 48'd3, 2);
+    if (variant == "c") begin
+      wait_idle(20000);
+      check_quiet();
+      total = 3;
+      stray_words[k] = total;
+    end else begin
+      waited = 0;
+      while (waited < 8000 && !(exec_state[k] == EXEC_READ && exec_sector[k] == 0 && exec_word[k] >= 300)) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (waited >= 8000) report_error($sformatf("formatter %0d never reached word 300 of the read", k));
+      @(posedge clk);
+      #(1.0);
+      rst_n = 1'b0;
+      enable_expected = 1'b0;
+      flush_models();
+      wait_cycles(2);
+      #(1.0);
+      rst_n = 1'b1;
+      queue_cut_words(k, variant == "b");
+      total = stray_words[k];
+    end
+
+    // Offered from the first cycle after rst_n rises, taken from the first cycle of rx_ready
+    first_ready = -1;
+    for (waited = 0; waited < 20 && first_ready < 0; waited++) begin
+      @(negedge clk);
+      if (rx_ready_seen[k]) first_ready = waited;
+    end
+    if (first_ready < 0) report_error($sformatf("formatter %0d: rx_ready stayed low", k));
+    for (waited = 0; waited < total + 40 && stray_words[k] > 0; waited++) @(negedge clk);
+    if (stray_words[k] != 0 || (variant != "c" && waited != total)) begin
+      report_error($sformatf("formatter %0d: %0d of %0d words taken in %0d cycles from the first cycle of rx_ready",
+                             k, total - stray_words[k], total, waited));
+    end
+
+    // Withdrawn if the channel stopped taking them, so that the next read starts clean
+    stray_words[k] = 0;
+    cut_words[k].delete();
+    rx_holding[k] = 1'b0;
+
+    wait_cycles(300);
+    apb_expect(REG_CHAN_STATUS, 32'd0, 32'h0003_3F3F);
+    apb_expect(REG_STATUS, 32'h0000_1F00, 32'h0000_1F3F);
+    selftest_watch = 1'b1;
+    start_selftest(ran, status);
+    selftest_watch = 1'b0;
+    if (!ran || status[3:1] != 3'b011 || status[15:8] != 8'd0) begin
+      report_error($sformatf("self-test start after %0d words with no read part on channel %0d: MBIST_STATUS %h", total, k, status));
+    end
+
+    // Firmware restart after the core reset
+    if (variant != "c") begin
+      apb_write(REG_RESET_STATUS, 32'd1);
+      program_band(6);
+      enable_expected = 1'b1;
+      apb_write(REG_CTRL, 32'd1);
+    end
+
+    // Next read on the same channel, every beat checked
+    id = queue_command(1'b0, 6'd2, base + 48'd100, 2);
+    wait_idle(20000);
+    if (!command_complete[id] || command_sectors_read[id] != 2) report_error($sformatf("read at LBA %0d did not complete whole", base + 48'd100));
+    check_quiet();
+  endtask
+
+  task automatic test_cut_sector();
+    string variants;
+    variants = "abc";
+    void'($value$plusargs("variant=%s", variants));
+    firmware_start(6);
+    set_gaps(0, 0, 0, 0, 0, 0);
+    foreach (variants[i]) begin
+      for (int k = 0; k < 2; k++) cut_sector_case(variants[i], k);
+    end
+  endtask
+
+  // ------------------------------------------------------------------
   // Run selection
   // ------------------------------------------------------------------
 
@@ -2357,13 +2474,17 @@ module dpm_tb;
       "crc":            test_crc();
       "tracker":        test_tracker();
       "same_end":       test_same_end();
-      "core_reset":     test_core_reset();
+      "core_reset": begin
+        test_core_reset();
+        test_cut_sector();
+      end
       "apb_reset":      test_apb_reset();
       "selftest":       test_selftest();
       "selftest_stuck": test_selftest_stuck();
       "seq_error":      test_seq_error();
       "ring":           test_ring();
       "mixed":          test_mixed();
+      "cut_sector":     test_cut_sector();
       default:          report_error($sformatf("unknown run %s", test_name));
     endcase
     finish_run();

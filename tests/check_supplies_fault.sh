@@ -34,7 +34,7 @@ TCL
 openroad -no_init -exit "$work/fault.tcl" > "$work/fault.log" 2>&1
 status=$?
 if [ $status -ne 0 ] && grep -q "supply pins are unconnected" "$work/fault.log"; then
-  echo "check_supplies_fault: PASS (the disconnected pin was caught)"
+  echo "check_supplies_fault: PASS ($(grep -m 1 '^fault: ' "$work/fault.log" | cut -c 8-) was caught)"
   exit 0
 fi
 echo "check_supplies_fault: FAIL (exit $status)"

@@ -345,25 +345,41 @@ while {[llength [set dead [unloaded]]] > 0} {
 # ------------------------------------------------------------------
 
 # New flops follow their reference flop in its chain, ahead of the flop
-# that the reference fed
-dict for {name flops} $::eco_chain {
-  set reference [$block findInst $name]
-  set out [[$reference findITerm Q] getNet]
-  set next {}
-  foreach iterm [$out getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SCD"} {
-      lappend next $iterm
+# that the reference fed. Repair may have buffered the reference's output,
+# so the successor's scan input is looked for through buffers as well, and
+# the new flops take the net that fed it.
+proc chain_successors {net depth} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set pin  [[$iterm getMTerm] getName]
+    set inst [$iterm getInst]
+    if {$pin eq "SCD"} {
+      lappend found [list $iterm $net]
+    } elseif {$depth > 0 && $pin eq "A" && [string match sky130_fd_sc_hd__buf_* [[$inst getMaster] getName]]} {
+      set buffered [[$inst findITerm X] getNet]
+      if {$buffered ne "NULL"} {
+        lappend found {*}[chain_successors $buffered [expr {$depth - 1}]]
+      }
     }
   }
+  return $found
+}
+
+dict for {name flops} $::eco_chain {
+  set reference [$block findInst $name]
+  set next [chain_successors [[$reference findITerm Q] getNet] 4]
   if {[llength $next] != 1} {
     error "eco: [llength $next] chain successors of $name"
   }
-  set previous $out
+  lassign [lindex $next 0] successor previous
+  if {[$previous getName] ne [[[$reference findITerm Q] getNet] getName]} {
+    puts "eco: the chain after $name runs through buffers to [$previous getName]"
+  }
   foreach flop $flops {
     eco_connect [$flop findITerm SCD] $previous
     set previous [[$flop findITerm Q] getNet]
   }
-  eco_connect [lindex $next 0] $previous
+  eco_connect $successor $previous
   puts "eco: [llength $flops] flops join the chain after $name"
 }
 

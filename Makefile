@@ -27,7 +27,7 @@ TOP_RESULT  = $(TOP_WORK)/results/sky130hd/dpm/base
 .PHONY: all test bench model-test early floorplan-check gated-check model platform \
         chan-place chan-cts chan-abstract chan-finish top-synth top-floorplan top-place place \
         top-cts top-route top-finish top-closure closure-round channel-check chan-signoff top-signoff signoff release \
-        base-checks chan-release top-release chan-signoff-views triage triage-test antenna-test \
+        base-checks chan-release top-release chan-signoff-views triage triage-test antenna-test sram-hold \
         floorplan-check clean
 
 all: place
@@ -325,6 +325,11 @@ include flow/eco.mk
 include flow/handoff.mk
 include flow/views.mk
 include flow/compare.mk
+
+# dout0 hold of the SRAM after clk0 rises, in ngspice on the kit's netlist
+# (specification, section 2.3; about 35 minutes on two cores, outside CI)
+sram-hold:
+	model/sram_hold/run.sh build/sram_hold
 
 # Tracks used in the channels between banks, from a global route of the top
 # (outside CI, which stops at global placement)

@@ -127,6 +127,19 @@ its read data in request order, four cycles after the request cycle. The SRAM
 read data has half a cycle (6.7 ns) from the falling edge to the bank read-data
 register, which is placed at the macro's data pins.
 
+The edge that captures the read data also clocks the macro again, since the
+bank's clock gate stays open for the read. The macro's Liberty has no arc for
+this, and the 1 ns hold of the kit's Verilog model is marked arbitrary there.
+The design assumes that dout0 keeps its data for 0.8 ns at ff_n40C_1v95 and
+4.0 ns at ss_100C_1v60 after clk0 rises. These are the shortest holds measured
+in ngspice on the kit's transistor netlist of the macro with the kit's device
+models (0.816 ns and 4.034 ns, a write to the column just read, ``make
+sram-hold``). That deck keeps the port 0 periphery whole and the bitcells of
+dout0[0] only, without wiring parasitics, which would lengthen the hold. A
+capture register's clock may therefore follow its macro's clk0 by at most the
+hold less the register's own hold time. The flat clock check holds every bank
+read-data register to this at both corners.
+
 2.4 Host port and throughput
 ----------------------------
 

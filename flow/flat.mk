@@ -65,11 +65,15 @@ flat-timing:
 flat-clock:
 	mkdir -p $(FLAT_WORK)
 	status=0; \
-	log=$(FLAT_WORK)/clock_slow.log; \
-	CORNER=slow DPM_MODE=func TOP_NETLIST=$(FLAT_TOP_NETLIST) CHAN_NETLIST=$(FLAT_CHAN_NETLIST) \
-	  TOP_SPEF=$(TOP_SPEF_SLOW) CHAN_SPEF=$(CHAN_SPEF_SLOW) \
-	  $(FLAT_STA) $(FLAT_ROOT)/flow/scripts/flat_clock.tcl > $$log 2>&1 || status=1; \
-	grep -E '^(PASS|FAIL|INFO|FLAT CLOCK) ' $$log || tail -5 $$log; \
+	for corner in slow fast; do \
+	  if [ $$corner = slow ]; then top_spef=$(TOP_SPEF_SLOW); chan_spef=$(CHAN_SPEF_SLOW); \
+	  else top_spef=$(TOP_SPEF_FAST); chan_spef=$(CHAN_SPEF_FAST); fi; \
+	  log=$(FLAT_WORK)/clock_$$corner.log; \
+	  CORNER=$$corner DPM_MODE=func TOP_NETLIST=$(FLAT_TOP_NETLIST) CHAN_NETLIST=$(FLAT_CHAN_NETLIST) \
+	    TOP_SPEF=$$top_spef CHAN_SPEF=$$chan_spef \
+	    $(FLAT_STA) $(FLAT_ROOT)/flow/scripts/flat_clock.tcl > $$log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|INFO|FLAT CLOCK) ' $$log || { tail -5 $$log; status=1; }; \
+	done; \
 	cd $(FLAT_ROOT) && tests/flat_timing_fault.sh clock $(FLAT_TOP_NETLIST) $(FLAT_CHAN_NETLIST) $(TOP_SPEF_SLOW) $(CHAN_SPEF_SLOW) \
 	  || status=1; \
 	exit $$status

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # ------------------------------------------------------------------
 # flat_timing_fault.sh
-# The flat checks must fail on a short period and a weak tree
+# The flat checks must fail on a short period, a weak tree and early SRAM data
 # ------------------------------------------------------------------
 set -uo pipefail
 
@@ -85,8 +85,18 @@ if [ "$check" = clock ]; then
   awk -v clean="$clean" -v weak="$weak" 'BEGIN { exit !(weak > clean + 1.0) }' \
     || fail "the insertion moved from $clean ns only to $weak ns"
   echo "flat_timing_fault: clk insertion $clean ns, with the weak tree $weak ns"
+
+  # An SRAM whose dout0 changes 1 ns before clk0 rises must fail the read
+  # data hold at every capture register
+  grep -qE "^PASS  SRAM read data hold " "$work/clean.log" || fail "the read data hold did not pass, see $work"
+  DOUT_HOLD=-1.0 CORNER=slow DPM_MODE=func TOP_NETLIST=$top_netlist CHAN_NETLIST=$chan_netlist \
+    TOP_SPEF=$top_spef CHAN_SPEF=$chan_spef \
+    sta -no_init -no_splash -threads 1 -exit flow/scripts/flat_clock.tcl > "$work/early.log" 2>&1
+  [ $? -ne 0 ] || fail "the check passed with dout0 changing before clk0"
+  grep -qE "^FAIL  SRAM read data hold " "$work/early.log" || fail "the read data hold did not fail, see $work"
+  echo "flat_timing_fault: $(grep -E '^FAIL  SRAM read data hold ' "$work/early.log" | cut -c 44-)"
   rm -rf "$work"
-  echo "flat_timing_fault: PASS (the weak tree was caught)"
+  echo "flat_timing_fault: PASS (the weak tree and the early read data change were caught)"
   exit 0
 fi
 

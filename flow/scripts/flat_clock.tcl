@@ -5,8 +5,14 @@
 
 source [file join [file dirname [info script]] flat_load.tcl]
 
-# The specification's insertion limit, at ss_100C_1v60
+# The specification's insertion limit, at ss_100C_1v60, and the SRAM's
+# output hold after clk0 rises (DOUT_HOLD replaces it in the fault test)
 set limit 3.5
+array set dout_hold {slow 4.0 fast 0.8}
+set sram_hold $dout_hold($corner)
+if {[info exists ::env(DOUT_HOLD)]} {
+  set sram_hold $::env(DOUT_HOLD)
+}
 
 proc span {values} {
   set low  [tcl::mathfunc::min {*}$values]
@@ -94,7 +100,9 @@ foreach clock [dict keys $registers] {
     [tcl::mathfunc::max {*}$entry]]
 
   set verdict PASS
-  if {$latest > $limit} {
+  if {$corner ne "slow"} {
+    set verdict INFO
+  } elseif {$latest > $limit} {
     set verdict FAIL
     incr failed
   }
@@ -150,6 +158,7 @@ proc offsets {instances sram_time} {
   return $found
 }
 
+set capture_of {}
 set srams [get_cells -hierarchical -filter "ref_name==sky130_sram_2kbyte_1rw1r_32x512_8" *]
 if {[llength $srams] != 8} {
   error "flat_clock: [llength $srams] SRAM macros found, not 8"
@@ -168,7 +177,8 @@ foreach sram $srams {
 
   set inputs  [get_pins [list $name/csb0 $name/web0 $name/wmask0* $name/addr0* $name/din0*]]
   set launch  [offsets [get_fanin -to $inputs -flat -only_cells -startpoints_only] $sram_time]
-  set capture [offsets [get_fanout -from [get_pins $name/dout0*] -flat -only_cells -endpoints_only] $sram_time]
+  set capture_pins [get_fanout -from [get_pins $name/dout0*] -flat -endpoints_only]
+  set capture [offsets [get_cells -of_objects $capture_pins] $sram_time]
   if {![llength $launch] || ![llength $capture]} {
     error "flat_clock: $name has no launch or no capture register on clk"
   }
@@ -182,9 +192,58 @@ foreach sram $srams {
   }
   puts [format "%-34s %7.3f %7d %8.3f %8.3f %8d %8.3f %8.3f" $name $sram_time \
     [llength $launch] $launch_low $launch_high [llength $capture] $capture_low $capture_high]
+  dict set capture_of $name $capture_pins
 }
 lappend results [format "%-5s %-36s %s" INFO "SRAM clock offset" \
   [format "largest %.3f ns between a bank register and its macro" $worst_offset]]
+
+# ------------------------------------------------------------------
+# SRAM read data hold at the capture registers
+# ------------------------------------------------------------------
+
+# The edge that captures a read's data also clocks the macro again, and
+# dout0 holds only sram_hold after it. The Liberty has no such arc, so the
+# capture register's clock, late, may follow the macro's clk0, early, by at
+# most sram_hold less the register's hold time. The path from dout0 is
+# left out, which only adds margin.
+puts "\nSRAM read data hold, dout0 valid $sram_hold ns after clk0 (ns)"
+puts [format "%-34s %8s %8s %10s %8s %8s" Macro Captures "Hold" "Offset" Limit Margin]
+set hold_worst ""
+foreach sram $srams {
+  set name      [get_full_name $sram]
+  set sram_time [lindex [dict get $clk_times $name/clk0] 1]
+  set worst     ""
+  foreach pin [dict get $capture_of $name] {
+    set register [get_full_name [get_cells -of_objects $pin]]
+    set clock_pin [dict get $clock_pin_of $register]
+    set arrival   [lindex [dict get $clk_times $clock_pin] 0]
+    set ends      [find_timing_paths -path_delay min -to $pin -group_path_count 1]
+    if {[llength $ends] != 1 || [[lindex $ends 0] is_unconstrained]} {
+      error "flat_clock: no hold check at [get_full_name $pin]"
+    }
+    set hold_time [sta::time_sta_ui [[lindex $ends 0] margin]]
+    set offset    [expr {$arrival - $sram_time}]
+    set margin    [expr {$sram_hold - $hold_time - $offset}]
+    if {$worst eq "" || $margin < [lindex $worst 0]} {
+      set worst [list $margin $hold_time $offset [get_full_name $pin]]
+    }
+  }
+  lassign $worst margin hold_time offset pin
+  puts [format "%-34s %8d %8.3f %10.3f %8.3f %8.3f  %s" $name [llength [dict get $capture_of $name]] \
+    $hold_time $offset [expr {$sram_hold - $hold_time}] $margin $pin]
+  if {$hold_worst eq "" || $margin < [lindex $hold_worst 0]} {
+    set hold_worst [list $margin $pin $name $offset $hold_time]
+  }
+}
+lassign $hold_worst margin pin macro offset hold_time
+set verdict PASS
+if {$margin < 0.0} {
+  set verdict FAIL
+  incr failed
+}
+lappend results [format "%-5s %-36s %s" $verdict "SRAM read data hold" \
+  [format "margin %.3f ns at %s, clock %.3f ns after %s/clk0, hold time %.3f ns, dout0 hold %.3f ns" \
+    $margin $pin $offset $macro $hold_time $sram_hold]]
 
 # ------------------------------------------------------------------
 # Verdict
@@ -198,5 +257,5 @@ if {$failed} {
   puts "FLAT CLOCK FAIL: $corner_name, $failed failed"
   exit 1
 }
-puts "FLAT CLOCK PASS: $corner_name, insertion within $limit ns"
+puts "FLAT CLOCK PASS: $corner_name, insertion and SRAM read data hold"
 exit 0

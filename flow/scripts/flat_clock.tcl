@@ -207,15 +207,24 @@ lappend results [format "%-5s %-36s %s" INFO "SRAM clock offset" \
 # most sram_hold less the register's hold time. The path from dout0 is
 # left out, which only adds margin.
 puts "\nSRAM read data hold, dout0 valid $sram_hold ns after clk0 (ns)"
-puts [format "%-34s %8s %8s %10s %8s %8s" Macro Captures "Hold" "Offset" Limit Margin]
+puts [format "%-34s %8s %8s %10s %8s %8s" Macro Captures Hold Offset Limit Margin]
 set hold_worst ""
 foreach sram $srams {
   set name      [get_full_name $sram]
   set sram_time [lindex [dict get $clk_times $name/clk0] 1]
   set worst     ""
+  set count     0
   foreach pin [dict get $capture_of $name] {
-    set register [get_full_name [get_cells -of_objects $pin]]
+    set cell     [get_cells -of_objects $pin]
+    set register [get_full_name $cell]
+    if {![dict exists $clock_pin_of $register]} {
+      if {[string match *diode* [get_property $cell ref_name]]} {
+        continue
+      }
+      error "flat_clock: [get_full_name $pin] takes dout0 but is no register"
+    }
     set clock_pin [dict get $clock_pin_of $register]
+    incr count
     set arrival   [lindex [dict get $clk_times $clock_pin] 0]
     set ends      [find_timing_paths -path_delay min -to $pin -group_path_count 1]
     if {[llength $ends] != 1 || [[lindex $ends 0] is_unconstrained]} {
@@ -228,8 +237,11 @@ foreach sram $srams {
       set worst [list $margin $hold_time $offset [get_full_name $pin]]
     }
   }
+  if {$worst eq ""} {
+    error "flat_clock: no register takes dout0 of $name"
+  }
   lassign $worst margin hold_time offset pin
-  puts [format "%-34s %8d %8.3f %10.3f %8.3f %8.3f  %s" $name [llength [dict get $capture_of $name]] \
+  puts [format "%-34s %8d %8.3f %10.3f %8.3f %8.3f  %s" $name $count \
     $hold_time $offset [expr {$sram_hold - $hold_time}] $margin $pin]
   if {$hold_worst eq "" || $margin < [lindex $hold_worst 0]} {
     set hold_worst [list $margin $pin $name $offset $hold_time]

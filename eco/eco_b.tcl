@@ -65,6 +65,11 @@ foreach chan {0 1} bit {16 17} {
   set rdata [eco_new_net "bridge_rdata\[$bit\]"]
   eco_connect [$flop findITerm Q] $rdata
 
+  # The read data cross about 1 mm to the APB half. The flop alone, with
+  # the antenna diodes that such a route takes, is too weak for the slew
+  # limit, so a repeater drives the far part.
+  set rdata [eco_out [eco_cell buf_4 u_regs/eco_rdata_repeater$bit [list A $rdata]]]
+
   # The APB half's read data register took a tie cell for this bit
   set tied 0
   set prdata [eco_register "u_apb/apb_prdata\[$bit\]"]

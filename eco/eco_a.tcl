@@ -18,11 +18,13 @@ proc host_register {host name} {
   return [eco_pin [eco_register "u_host/g_lane\[$host\].u_lane/$name"] Q]
 }
 
-# Loads of a net inside the arbiter, through the repair buffers between
+# Loads of a net inside the arbiter, through the repair buffers between.
+# A scan input stays where the chain put it: moved behind the new hold, it
+# would leave its chain in shift.
 proc arbiter_loads {net} {
   set loads {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
+    if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] eq "SCD"} {
       continue
     }
     set inst [$iterm getInst]

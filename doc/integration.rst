@@ -250,8 +250,11 @@ clk       ff_n40C_1v95    0.952 / 1.043 / 1.112 ns  0.989 ns           0.069 ns
 apb_pclk  ff_n40C_1v95    0.741 / 0.770 / 0.786 ns  0.733 ns           0.023 ns
 ========  ==============  ========================  =================  ====================
 
-The SRAM clock pins arrive within 0.035 ns of their bank registers at
-ff_n40C_1v95 (R020), and within 0.080 ns at ss_100C_1v60 (R019). The ECO
+The flat clock check holds the clock of every register that takes an SRAM's
+read data to that SRAM's clk0, at ss_100C_1v60 and ff_n40C_1v95, against the
+hold of dout0 that the specification states in section 2.3. In run R028 the
+latest of these clocks follows its clk0 by 0.329 ns at ss and 0.125 ns at ff
+(late against early arrival), with margins of 4.096 and 0.773 ns. The ECO
 revision keeps the base's tree, with its new flops on existing leaves.
 
 The port budgets of section 6 count from the mean clock arrival at the

@@ -888,11 +888,11 @@ the top of run R025 took 0.43 ns more after channel 1's lane_req_bank[1] than
 its budget allows while its own timing passed.
 
 These budgets, the budget check and the budget view are what release 1.1
-changes in this section from the first release. In release 1.1 (run R027)
-every pin of both copies keeps its budget on the base and on the ECO
-revision, in both modes and at both corners; the closest are the status
-inputs' setup (+0.213 ns at channel 1's stat_valid) and their hold
-(+0.044 ns at channel 0's stat_error).
+changes in this section from the first release. In run R028 every pin of both
+copies keeps its budget on the base and on the ECO revision, in both modes and
+at both corners; the closest are the status inputs' setup (+0.182 ns at
+channel 0's stat_valid) and the shift-mode hold of channel 1's scan_in[1]
+(+0.001 ns on the base, +0.002 ns on the ECO revision).
 
 9.5 Crossings and exceptions
 ----------------------------
@@ -1254,11 +1254,13 @@ it.
 Release 1.1 changes this section from the first release in the budget view
 that the rounds time the partition with, and in the sizing of channel 1's
 grant return and level repeaters that follows from it; the RTL patches are
-unchanged. In release 1.1 (run R027) ECO A adds 50 cells, removes none,
-resizes 42 and moves 15 (0.046%), and ECO B adds 19 and removes 3; channel
-1's grant keeps its budget with +0.231 ns to spare, and the worst flat path through
-the ECOs' cells has +0.751 ns of setup slack at ss_100C_1v60, against +0.135 ns for
-the base's worst path.
+unchanged. ECO A leaves scan inputs where the chain put them when it moves
+a lane request's arbiter loads behind the hold, and ECO B drives each overrun
+read data bit through a repeater on its 1 mm to the APB half. In run R028 ECO
+A adds 51 cells and moves 0.083%, and ECO B adds 21 and moves none; channel 1's
+grant keeps its budget with +0.668 ns to spare, and the worst flat path through
+the ECOs' cells has +0.726 ns of setup slack at ss_100C_1v60, against +0.066 ns
+for the base's worst path.
 
 13 Protocol models
 ==================

@@ -12,19 +12,19 @@ dpm,bench_load_start_ns,15914.1
 dpm,bench_selftest_boundary_offset,5
 dpm,bench_selftest_cycles,7174
 dpm,bench_track_depth,16
-dpm,cell_area_um2,314517
+dpm,cell_area_um2,311274
 dpm,core_area_um2,6.12551e+06
 dpm,die_area_um2,6.23657e+06
 dpm,excepted_endpoints,192
 dpm,exceptions,10
-dpm,hold_slack_ns,0.150235
+dpm,hold_slack_ns,0.112112
 dpm,max_delays_ns,30
 dpm,period_ns,13.333
-dpm,power_mw,98.0535
-dpm,setup_slack_ns,0.129603
+dpm,power_mw,98.0145
+dpm,setup_slack_ns,0.052725
 dpm,synth_cells,22861
 dpm,timed_endpoints,27354
-dpm,wire_length_um,2.81863e+06
+dpm,wire_length_um,2.76029e+06
 dpm_chan,bench_apb_access_ns,275
 dpm_chan,bench_ch0_inbound_peak,1
 dpm_chan,bench_ch1_inbound_peak,1
@@ -38,18 +38,18 @@ dpm_chan,bench_load_start_ns,15914.1
 dpm_chan,bench_selftest_boundary_offset,5
 dpm_chan,bench_selftest_cycles,7174
 dpm_chan,bench_track_depth,16
-dpm_chan,cell_area_um2,98151.6
-dpm_chan,core_area_um2,161924
-dpm_chan,die_area_um2,169475
+dpm_chan,cell_area_um2,97707.5
+dpm_chan,core_area_um2,162151
+dpm_chan,die_area_um2,169893
 dpm_chan,excepted_endpoints,0
 dpm_chan,exceptions,2
-dpm_chan,hold_slack_ns,0.060927
+dpm_chan,hold_slack_ns,0.057102
 dpm_chan,period_ns,13.333
-dpm_chan,power_mw,6.35807
-dpm_chan,setup_slack_ns,0.254065
-dpm_chan,synth_cells,8518
-dpm_chan,timed_endpoints,10104
-dpm_chan,wire_length_um,322524
+dpm_chan,power_mw,6.38801
+dpm_chan,setup_slack_ns,0.149219
+dpm_chan,synth_cells,8546
+dpm_chan,timed_endpoints,10122
+dpm_chan,wire_length_um,328247
 dpm_eco,bench_apb_access_ns,275
 dpm_eco,bench_ch0_inbound_peak,1
 dpm_eco,bench_ch1_inbound_peak,1
@@ -63,20 +63,20 @@ dpm_eco,bench_load_start_ns,15914.1
 dpm_eco,bench_selftest_boundary_offset,4
 dpm_eco,bench_selftest_cycles,7174
 dpm_eco,bench_track_depth,16
-dpm_eco,cell_area_um2,315981
+dpm_eco,cell_area_um2,312884
 dpm_eco,core_area_um2,6.12551e+06
 dpm_eco,die_area_um2,6.23657e+06
 dpm_eco,excepted_endpoints,216
 dpm_eco,exceptions,10
-dpm_eco,hold_slack_ns,0.137956
+dpm_eco,hold_slack_ns,0.112041
 dpm_eco,max_delays_ns,30
 dpm_eco,moved_share,0
 dpm_eco,period_ns,13.333
-dpm_eco,power_mw,98.1442
-dpm_eco,setup_slack_ns,0.10785
+dpm_eco,power_mw,98.1112
+dpm_eco,setup_slack_ns,0.034885
 dpm_eco,synth_cells,22950
 dpm_eco,timed_endpoints,27426
-dpm_eco,wire_length_um,2.83596e+06
+dpm_eco,wire_length_um,2.7791e+06
 dpm_eco_a,bench_apb_access_ns,275
 dpm_eco_a,bench_ch0_inbound_peak,1
 dpm_eco_a,bench_ch1_inbound_peak,1
@@ -90,8 +90,8 @@ dpm_eco_a,bench_load_start_ns,15914.1
 dpm_eco_a,bench_selftest_boundary_offset,5
 dpm_eco_a,bench_selftest_cycles,7174
 dpm_eco_a,bench_track_depth,16
-dpm_eco_a,cell_area_um2,315548
+dpm_eco_a,cell_area_um2,312403
 dpm_eco_a,core_area_um2,6.12551e+06
 dpm_eco_a,die_area_um2,6.23657e+06
-dpm_eco_a,moved_share,0.0463478
+dpm_eco_a,moved_share,0.0827973
 dpm_eco_a,synth_cells,22856

@@ -22,7 +22,7 @@ run() {
   local scenario=$1 corner=$2 vdd=$3 temp=$4 name=$5
   python3 "$here/gen_path.py" --scenario $scenario --corner $corner --vdd $vdd --temp $temp \
     --netlist "$out/sram_flat.spice" --models "$out/models_$corner.spice" --out "$out/$name.sp"
-  OMP_NUM_THREADS=1 ngspice -b "$out/$name.sp" -o "$out/$name.log" > /dev/null
+  (cd "$out" && OMP_NUM_THREADS=1 ngspice -b "$name.sp" -o "$name.log" > /dev/null)
   python3 "$here/measure_hold.py" "$out/$name.raw" $vdd 1.0 13.333 5 0 > "$out/$name.txt"
 }
 

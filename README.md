@@ -9,112 +9,106 @@ buffer, checks and generates a CRC-32 per sector, and returns completions in
 submission order. The channel port is hardened once as the partition `dpm_chan` and
 placed twice; everything else is the top level `dpm`.
 
-<img src="runs/images/r027_eco_final.png" alt="ECO revision of the top, routed, release 1.1 (run R027)" width="480">
+<img src="runs/images/r028_eco_final.png" alt="ECO revision of the top, routed (run R028)" width="480">
 
 ## Status
 
-Release 1.1 is commit d5b0b3d, built and signed off by run R027: `make
-release` as one command, from a clean clone at THREADS=8 with an empty HOME,
-in 4 h 54 min. Every level gives SIGNOFF PASS with --record and under the
-release bars, every own check of both revisions passes, the partition budget
-check among them, and both hand-off folders pass their check
-(runs/r027_release_run.rst). The RTL is frozen at commit bc34d70. The
-figures in the table below are R027's. Release 1.0 is commit f4fe75f (run
-R022).
+The design at commit 312d96a is laid out and signed off by run R028
+(runs/r028_dropped_words_rebuild.rst), from a clean clone at THREADS=8 with an
+empty HOME. Every level gives SIGNOFF PASS with --record (partition 27 checks,
+top 30, ECO revision 31; ECO A alone SIGNOFF PARTIAL with its 9 checks, by
+design) and every own check of both revisions passes. The figures in the table
+below are R028's. R028 is no release run: `make signoff` stopped in ECO A's
+round, and its remaining steps ran by hand on the same build after the three
+ECO fixes below; the release bars and `make handoff` were not run on it. Release
+1.1 is commit d5b0b3d (run R027), release 1.0 commit f4fe75f (run R022); both
+predate the change below.
 
-Release 1.1 changes no target, locked limit or RTL. From 1.0, it changes the
-following:
+Since release 1.1:
 
-- The partition's port budgets (specification, section 9.4) were derived
-  again from what the routed tops take: R022's top used up to 1.94 ns more
-  than the first budgets allowed (part entry, formatter ports, scan_in, the
-  shift-mode reset, hold on registered outputs), unseen because the partition
-  had time to spare (run R023).
-- `make budget-check`, an own check of both revisions, times both levels
-  flat and holds every pin of both partition copies to those budgets, func
-  and shift, setup at ss and hold at ff, from each copy's mean register clock
-  arrival. In R027 every pin keeps its budget on both revisions (closest:
-  base +0.213 ns setup at u_chan1/stat_valid and +0.044 ns hold at
-  u_chan0/stat_error; channel 1's grant +1.165 ns on the base and +0.231 ns on
-  the ECO revision, where R022's missed by 0.57 ns).
-- The top's flow, its repair round and the ECO rounds time the partition's
-  setup through a budget view that states those budgets, so their repair
-  keeps them (R024, R026). ECO A sizes channel 1's grant return and level
-  repeaters against it.
-- The top's and the ECO revision's sign-off and the hand-off read sign-off
-  views of the partition (`make chan-views`), with checks measured in its
-  netlist with the derates and the driven edge, clock gate enables included.
-  The flow's write_timing_model views had been up to 0.56 ns optimistic
-  (R023). `make view-compare` measures every pin against flat timing: in
-  R027 the views are within 51 ps in setup and 35 ps in hold, on both
-  revisions (see Open work).
-- The repair and ECO rounds set the platform's dont-use list, and `make
-  release` ends with `make handoff` on its own build.
+- A channel drops every formatter word taken while it holds no read part,
+  such as the rest of a sector cut by a core reset (Interface, sections 6 and
+  9; Specification, section 8.4). Such a word used to become word 0 of the
+  channel's next read part, so every later read was one word late, CHAN_STATUS
+  kept a level of 1 and self-test starts were refused. The core reset run of
+  the bench now covers one word, a whole rest of a sector and stray words with
+  no reset, on both channels, and fails on the design before the change.
+- The top runs the supply check after its power grid and supply pins
+  (flow/dpm/supply_pins.tcl), and `make test` runs the check's fault test on
+  the top's grid as well as on the partition's.
+- `make flat-clock` runs at ss and ff and fails when a bank read-data
+  register's clock follows its SRAM's clk0 by more than dout0's hold less the
+  register's hold time. The hold (0.8 ns at ff_n40C_1v95, 4.0 ns at
+  ss_100C_1v60, Specification, section 2.3) was measured in ngspice on the
+  kit's netlist of the macro (`make sram-hold`).
+- The ECO rounds find a chain successor behind a repair buffer, ECO A leaves
+  scan inputs out of the loads that it moves behind its request holds, and
+  ECO B drives its two long read data nets through repeaters; all three were
+  needed on the rebuilt top (R028).
 
-| Target | Limit | Measured (R027) | Source |
+| Target | Limit | Measured (R028) | Source |
 |---|---|---|---|
-| Sustained host rate, dual read | at least 0.95 beat per cycle | 0.9989 | bench run test=workload |
+| Sustained host rate, dual read | at least 0.95 beat per cycle | 0.9989, both revisions | bench run test=workload |
 | Mid-sector formatter stalls | none | 0 | bench run test=workload |
-| Size | about 36,000 cells (estimate) | 22,861 at the top and 8,518 in each partition copy at synthesis, 39,897 in all | sign-off size check |
+| Size | about 36,000 cells (estimate) | 22,861 at the top and 8,546 in each partition copy at synthesis, 39,953 in all | sign-off size check |
 | Outline | die at most 6,240,000 um2 | 6,236,570 um2 (3092.8 x 2016.5 um); core 3072.3 x 1993.8 um, aspect 1.54 | sign-off figures |
-| Starting utilization | 44% | 44.04% | utilization.py |
-| Flops behind clock gates | at least 90% | 99.7% flat (7,533 of 7,552; ECO revision 7,543 of 7,564); 100% in the partition | gated_share.py |
-| Setup at ss_100C_1v60, 13.333 ns, OCV | met | partition +0.254 ns; top +0.130 ns after the repair round; flat +0.135 ns; ECO revision +0.108 ns, flat +0.113 ns | sign-off and flat_timing.tcl |
-| Hold at ss and ff | met | partition +0.061 ns; top +0.150 ns; flat +0.150 ns at ff_n40C_1v95; ECO revision +0.138 ns | sign-off and flat_timing.tcl |
-| Partition port budgets at both copies' pins | every pin kept | base: setup +0.213 ns (u_chan1/stat_valid), shift setup +1.299 ns, hold +0.044 ns (u_chan0/stat_error); ECO revision: the same worst pins, shift setup +1.270 ns, channel 1's grant +0.231 ns and lane_req_bank[1] +0.419 ns | budget_check.tcl |
-| Clock insertion delay, flat | at most 3.5 ns | 3.043 ns at ss (apb_pclk 1.854 ns); ECO revision 3.041 ns (apb_pclk 1.885 ns) | flat_clock.tcl |
-| Routing congestion | no overflow, channels at most 60% | 0 overflow at 14.93% of the tracks; channels at most 25.8% (`make channel-check` on the release build, after the run) | global route; channel_tracks.py |
-| Idle power over full-load power | at most 15% | 1.83% (ECO revision 1.85%) | idle_power.py |
-| Static IR drop per rail, both levels added | 2.5% (1.75% top, 0.75% partition) | VDD 0.224%, VSS 0.234% (top 0.214% and 0.224%, partition 0.010% each); ECO revision the same, fed only at the met5 strap ends on the west and east edges | sign-off ir and ir_total.py |
+| Starting utilization | 44% | 44.05% | utilization.py |
+| Flops behind clock gates | at least 90% | 99.7% flat (7,539 of 7,558; ECO revision 7,549 of 7,570); 100% in the partition | gated_share.py |
+| Setup at ss_100C_1v60, 13.333 ns, OCV | met | partition +0.149 ns; top +0.053 ns after the repair round (-0.138 ns before it); flat +0.066 ns; ECO revision +0.035 ns, flat +0.048 ns | sign-off and flat_timing.tcl |
+| Hold at ss and ff | met | partition +0.057 ns; top +0.112 ns; flat +0.120 ns at ff_n40C_1v95; ECO revision +0.112 ns, flat +0.120 ns | sign-off and flat_timing.tcl |
+| Partition port budgets at both copies' pins | every pin kept | base: setup +0.182 ns (u_chan0/stat_valid), shift setup +2.094 ns, hold +0.001 ns (u_chan1/scan_in[1]); ECO revision: setup +0.185 ns (u_chan0/stat_valid), shift setup +2.095 ns, hold +0.002 ns (u_chan1/scan_in[1]), channel 1's grant +0.668 ns (base +1.669 ns) | budget_check.tcl |
+| Clock insertion delay, flat | at most 3.5 ns | 3.097 ns at ss (apb_pclk 1.887 ns); ECO revision 3.096 ns (apb_pclk 1.944 ns) | flat_clock.tcl |
+| SRAM read data hold at the bank registers, flat | met at ss and ff | +4.096 ns at ss and +0.773 ns at ff (g_bank[2] rdata[9], clocked 0.329 / 0.125 ns after its clk0); ECO revision +4.095 and +0.773 ns | flat_clock.tcl |
+| Routing congestion | no overflow, channels at most 60% | 0 overflow at 14.62% of the tracks; channels at most 25.8% | global route; channel_tracks.py |
+| Idle power over full-load power | at most 15% | 1.89% (ECO revision 1.91%) | idle_power.py |
+| Static IR drop per rail, both levels added | 2.5% (1.75% top, 0.75% partition) | VDD 0.224%, VSS 0.231% (top 0.212% and 0.223%, partition 0.011% and 0.008%); ECO revision the same, fed only at the met5 strap ends on the west and east edges | sign-off ir and ir_total.py |
 | DRC, LVS, antennas | clean | partition, base top and ECO revision clean (density not checked) | sign-off |
 | Scan shift, every chain | all chains shift | 16 of 16 flat, 2 of 2 partition, 16 of 16 top, both revisions | scan-sim |
 | Control outputs after reset (four-state) | none unknown | 20 of 20 known, both revisions | reset-sim |
 | Macros, partitions, pins on the final top | as placed | held on base and ECO revision | macros-final |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks; under --release 28 | signoff |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, after the repair round (314,517 um2, 98.05 mW); under --release 31 | signoff |
-| ECO A alone on the base | at most 150 cells added, 1% moved, equivalent to its RTL, clock tree frozen | 50 added, 0 removed, 42 resized, 15 moved (0.046%); equivalent to the RTL with ECO A's patch; clock tree unchanged but its 6 new flops | dpm_eco_a (logic, placement, bench, goals) |
-| ECO B on ECO A's result | same | 19 added, 3 removed, 0 resized, 0 moved; clock tree unchanged but its 6 new flops | dpm_eco |
-| ECO paths, flat setup at ss | no less than the base's worst path (+0.135 ns) | through the ECOs' cells +0.751 ns, into u_chan0 / u_chan1 pins +0.463 / +0.438 ns | eco_margins.tcl |
-| ECO revision sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks (setup +0.108 ns, hold +0.138 ns, 315,981 um2, 98.14 mW); under --release 32 | signoff |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (97,707 um2, 6.39 mW) | signoff |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, after the repair round (311,270 um2, 98.02 mW) | signoff |
+| ECO A alone on the base | at most 150 cells added, 1% moved, equivalent to its RTL, clock tree frozen | 51 added, 0.083% moved (the round's log: 50 added, 0 removed, 50 resized, 26 moved); equivalent to the RTL with ECO A's patch; clock tree unchanged but its 6 new flops | dpm_eco_a (logic, placement, bench, goals) |
+| ECO B on ECO A's result | same | 21 added, 0 moved (the round's log: 21 added, 2 removed, 5 resized); clock tree unchanged but its 6 new flops | dpm_eco |
+| ECO paths, flat setup at ss | no less than the base's worst path (+0.066 ns flat) | through the ECOs' logic +0.726 ns, from and to their registers +1.244 / +2.380 ns, into u_chan0 / u_chan1 input pins +0.583 / +0.600 ns; the ECO revision's whole design +0.048 ns on the base's own path | eco_margins.tcl |
+| ECO revision sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks (setup +0.035 ns, hold +0.112 ns, 312,884 um2, 98.11 mW) | signoff |
 
 Open work:
 
-- The partition's sign-off views are up to 51 ps optimistic against flat
-  timing at its outputs in setup (u_chan1/lane_req_wdata[7], 7.9 ns of
-  slack) and 35 ps in hold (u_chan0/tx_data[31]), on both revisions of R027,
-  because a view lumps the partition's internal wire into its pin capacitance
-  and drives the top's net from a table. Every pin over 20 ps is an output
-  (5 in setup, 19 in hold on the base and 20 on the ECO revision); the
-  inputs agree within 11 ps, channel 1's grant within 2 ps. The integration notes ask for
-  60 ps of margin at the partition outputs where the chip reads the views.
-- The ECO revision's worst flat path (+0.113 ns) is the base's own
-  host_wr_valid path into host lane 0's clock gate, 22 ps below the base's
-  +0.135 ns: nets that the ECO rounds routed again beside two of its
-  repeater nets add about 3 fF of coupling to each (runs/r027_release_run.rst).
-  It is no ECO path and it passes.
+- The top's worst path, host_wr_valid into host lane 0's clock gate, has
+  +0.053 ns of sign-off slack on the base and +0.035 ns on the ECO revision
+  (R027: +0.130 and +0.108 ns). The top's placement moved with the
+  partition's new netlist; the next path is +0.141 ns (cmd_valid into the
+  tracker's clock gate, +0.135 ns on the ECO revision). The ECO revision's
+  18 ps less on the same path is no ECO path; R027's record traced the same
+  loss to coupling from nets that the ECO rounds route again.
+- The hold budget of channel 1's scan_in[1] (0.100 ns) is kept by 1 ps on the
+  base (+0.002 ns on the ECO revision); it passes, and a rebuilt top may move it.
+- The partition's sign-off views are up to 26 ps optimistic against flat
+  timing in setup (u_chan0/evt_stat_entry[2], three output pins over 20 ps)
+  and 20 ps in hold (u_chan0/tx_data[3]) on the base, and 31 ps (u_chan1/rx_level[3]) and 20 ps on the ECO revision. The
+  integration notes ask for 60 ps of margin at the partition outputs where
+  the chip reads the views.
+- dout0's hold is measured on a deck that keeps the SRAM's port 0 periphery
+  whole but only the bitcells of dout0[0], without wiring parasitics, for the
+  access patterns simulated; the figures are lower bounds for that bit, and
+  the other bits and patterns were not simulated (model/sram_hold).
 - The top's own hand-off Liberty is still write_timing_model's, without the
-  derates on its checks, and is for planning only.
-- The closest budget margins are the status inputs' hold (+0.044 ns at
-  u_chan0/stat_error) and the registered outputs' hold (+0.063 ns at
-  u_chan0/ring_chan_done[5]); a rebuilt top may move them.
-- Mutants of the partition: 31 (u_rx.stage_valid never reset) survives every
-  bench, because the inbound stage clears at the first clock edge inside
-  every legal core reset and reaches no port before it. 101 (the ring's busy
-  term stuck at 1, which keeps its clock gate open) and 103 (stall never
-  reset) show only inside the design, which the sign-off does not let the
-  main bench reach; the extra bench catches both, and 91, but it does not
-  count at a release. The release bars pass (main bench 96.7%, control logic
-  90%, R027). At the top, 93 and 106 survive because their proofs do not
-  finish in time; earlier runs proved them equivalent.
+  derates on its checks, and is for planning only. The hand-off views were
+  not made for R028.
+- Mutants at the top: 20 (the self-test's quiet term with both channels taken
+  as idle) survives. Since the change above, a channel that is not idle holds
+  a part or its data, and the tracker is then not empty either, so no
+  sequence was found in which the channel term alone refuses a start. 92 and
+  105 (the tracker's outstanding flag) survive because their proofs do not
+  finish in time. The partition's draw has no survivor.
 - The rtl check leaves 76 of 13,940 compare points of the top (76 of 13,958
   in ECO A, 74 of 13,975 in the ECO revision) to 20,000 cycles of random
-  simulation rather than a proof (R027).
-- Two cells lie inside channel keep-outs after the repair round in R027, an
-  APB read data flop (u_apb/apb_prdata[25]) and a clock load cell
-  (clkload54), at the south channel mouth, and seven in the ECO revision,
-  six of them ECO B's CHAN_STATUS decode cells and write data flops, placed
-  beside their anchor cells in the APB slave (macros-final lists them; four
-  in R021). The placement-stage rule holds.
+  simulation rather than a proof (R028).
+- Four APB cells lie inside channel keep-outs after the repair round in R028
+  (u_apb/_149_, u_apb/bridge_req and the two stages of the core reset
+  synchronizer), and eight on the ECO revision, the other four ECO B's decode cells and write data flops placed beside their anchor cells in the APB slave (macros-final lists them). The placement-stage
+  rule holds.
 - The ECO round extracts the routed top once in its own session to size the
   routed paths, and an extraction rewrites the wires it measures (it broke
   the next round's routing when it came last, see R021); sign-off's DRC, LVS
@@ -162,7 +156,7 @@ needs rumur (`apt-get install rumur`), and the model tests need pytest, which
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test: bench and mutants through signoff, the bench on the ECO revision's RTL and the arbiter's unit check, the model tests, both levels placed, `signoff run --early` on each level, the floorplan, scan, supply and clock-gate checks with their fault tests, and the fault tests of the path triage and pin antenna scripts |
+| `make test` | the CI test: bench and mutants through signoff, the bench on the ECO revision's RTL and the arbiter's unit check, the model tests, both levels placed, `signoff run --early` on each level, the floorplan, scan, supply (at both levels) and clock-gate checks with their fault tests, and the fault tests of the path triage and pin antenna scripts |
 | `make bench` | `signoff run signoff/dpm.toml --only lock,design,bench,coverage,mutants` |
 | `make model` | the Murphi models (about five minutes) |
 | `make place` | partition to clock tree and views (its budget view among them, which the top times setup through), top to global placement |
@@ -181,6 +175,7 @@ needs rumur (`apt-get install rumur`), and the model tests need pytest, which
 | `make eco-margins` | flat setup margin at ss of the paths through the ECO's cells, from and to its registers, and into each partition copy, against the whole design's (flow/scripts/eco_margins.tcl; a measurement for the run records) |
 | `make arb-check` | the arbiter's unit testbench against the ECO revision's RTL (tests/eco), and its fault test |
 | `make channel-check` | tracks used in the channels between banks, from the top's global route |
+| `make sram-hold` | the SRAM's dout0 hold after clk0 rises, in ngspice on the kit's netlist of the macro at ff, tt and ss (model/sram_hold, about 35 minutes on two cores), whose shortest figures the specification states in section 2.3 |
 | `make clean` | removes the flow's build folders |
 
 Give build/ a link to a cache folder before a long run; the flow writes there.

@@ -43,9 +43,11 @@ positions stay; its netlist changed, so both levels were laid out again.
 Steps
 -----
 
-The run's steps are given in the following table. Each step ran in the
-clone at the commit named, whose files read by that step equal those of
-commit 312d96a (the last commit that the run reads).
+The run's steps are given in the following table, each with the commit that
+the clone held. The partition's and the top's flows, the repair round and the
+base's own checks read files that equal those of commit 312d96a, the last
+commit that the run reads. The ECO steps before 312d96a were superseded by
+its own, which give the ECO figures of this record.
 
 ============================================  ========  ==============  ==================================
 Step                                          Commit    Ended           Note

@@ -118,10 +118,11 @@ only after all of its beats have been taken on host_rd and every part's status
 has arrived. A write completes only after all of its data have been taken on
 host_wr and written to the buffer, and every part's status has arrived, also
 when a part failed. With the completion port free, cpl_valid rises 4 cycles
-after the command's last part status or its last beat taken on host_rd,
-whichever comes later. A failed write whose status came before its last beat
-taken on host_wr completes 8 to 9 cycles after that beat. The status bits are
-the OR over the command's parts, as in the following table.
+after the later of the command's last part status and its last beat taken on
+host_rd, but a write completes no sooner than 8 cycles after its last beat
+taken on host_wr, once its data are in the buffer. With the host lane and the
+banks free, that is 8 to 9 cycles after the beat. The status bits are the OR
+over the command's parts, as in the following table.
 
 ===  ============  ==============================================================
 Bit  Name          Set when

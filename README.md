@@ -45,6 +45,9 @@ Since release 1.1:
   scan inputs out of the loads that it moves behind its request holds, and
   ECO B drives its two long read data nets through repeaters; all three were
   needed on the rebuilt top (R028).
+- Interface, section 4 states that a write completes no sooner than 8 cycles
+  after its last beat taken on host_wr, once its data are in the buffer, also
+  when its status came first (text only; the design is unchanged).
 
 | Target | Limit | Measured (R028) | Source |
 |---|---|---|---|

@@ -15,6 +15,13 @@ SIGNOFF_THREADS ?= 7
 # Each flow runs its stages one at a time, also under make -j
 ORFS = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(THREADS)
 
+TECH_LEF    = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+
+# Each partition port's cell within this many um of its pin, and its net's
+# wire inside the partition at most this long (pin_stubs.py); the hand-off
+# views are held to the same
+export PIN_STUB_LIMITS = 50 50
+
 CHAN_WORK   = $(ROOT)/build/dpm_chan
 CHAN_FLOW   = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/dpm_chan/config.mk WORK_HOME=$(CHAN_WORK)
 CHAN_RESULT = $(CHAN_WORK)/results/sky130hd/dpm_chan/base
@@ -60,6 +67,7 @@ floorplan-check: place
 	openroad -python -no_init -exit flow/scripts/check_scan.py $(CHAN_RESULT)/3_place.odb 2
 	openroad -python -no_init -exit flow/scripts/check_scan.py $(TOP_RESULT)/3_3_place_gp.odb 16
 	tests/run_check_scan_fault.sh $(CHAN_RESULT)/3_place.odb 2
+	tests/pin_stubs_fault.sh $(CHAN_RESULT)/3_place.odb
 	tests/check_supplies_fault.sh $(CHAN_RESULT)/2_4_floorplan_pdn.odb
 	tests/check_supplies_fault.sh $(TOP_RESULT)/2_4_floorplan_pdn.odb sky130_sram_2kbyte_1rw1r_32x512_8
 
@@ -116,8 +124,10 @@ endif
 	    openroad -no_init -exit flow/scripts/write_views.tcl > $(CHAN_WORK)/abstract/$$corner.log 2>&1 \
 	    || { tail -20 $(CHAN_WORK)/abstract/$$corner.log; exit 1; }; \
 	done
+	openroad -python -no_init -exit flow/scripts/pin_stubs.py $(CHAN_RESULT)/$(VIEW_SOURCE).odb $(TECH_LEF) \
+	  $(CHAN_WORK)/abstract/dpm_chan.stubs $(PIN_STUB_LIMITS) clk
 	flow/scripts/pin_antenna.py $(CHAN_WORK)/abstract/dpm_chan.lef $(CHAN_WORK)/abstract/dpm_chan.loads \
-	  $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+	  $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef --stubs $(TECH_LEF) $(CHAN_WORK)/abstract/dpm_chan.stubs
 	mkdir -p $(CHAN_WORK)/abstract/budget
 	ODB=$(CHAN_RESULT)/$(VIEW_SOURCE).odb SPEF=$(VIEW_SPEF) LIB=$(SC_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib \
 	  OUT=$(CHAN_WORK)/abstract/budget/arrivals.txt FLOW_HOME=$(FLOW_HOME) \

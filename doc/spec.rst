@@ -974,10 +974,18 @@ MY. Each is about 300 by 400 um (estimate, 4500 cells at about 47%
 utilization). Its formatter and sequencer-status pins lie on its outer edge,
 facing the die edge. Its clock pin and all other pins lie on the edge facing the
 center. The partition routes signals on met1 to met4 and has met4 power pins,
-so the top routes over it on met5. Its abstract gives each pin the gate area
-of the partition's cells on that pin's net and the diffusion area of their
-drivers and diodes, because the top's antenna repair needs the real ratio at
-each partition pin.
+so the top routes over it on met5. Each signal pin but the clock has one port
+buffer, placed beside the pin after global placement, on a net that no later
+repair changes, so that the partition's own metal on a pin's net is a short
+stub (at most 50 um from pin to cell and 50 um of wire, flow/scripts/pin_stubs.py).
+The top's antenna check sees a partition copy only through its abstract, and
+in the layout the stub belongs to the top's net. The abstract therefore gives
+each input the gate area of the partition's cells on its net less the stub's
+side area over the lowest ratio that the rule allows on a net that a cell
+drives, and each output the diffusion area at which the rule allows its
+drivers' ratio less the stub's side area over the smallest gate area of a cell
+input. A top net that the top's repair keeps under the ratio then stays under
+it with the stub.
 
 10.4 Pin sides
 --------------

@@ -35,6 +35,10 @@ export MAX_ROUTING_LAYER = met4
 
 export PLACE_DENSITY = 0.62
 
+# Each port's buffer beside its pin, its net dont_touch: the top's antenna
+# check sees none of the partition's metal on a pin's net (pin_cells.tcl)
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/dpm_chan/pin_cells.tcl
+
 # ------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------

@@ -22,6 +22,7 @@ kit=$PDK_ROOT/sky130A/libs.ref
 sram=sky130_sram_2kbyte_1rw1r_32x512_8
 sram_lib=$kit/sky130_sram_macros/lib/${sram}_TT_1p8V_25C.lib
 cell_lef=$FLOW_HOME/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+tech_lef=$FLOW_HOME/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
 openroad="openroad -no_init -threads 1 -exit"
 build=$(readlink -f "$root/build")
 
@@ -91,9 +92,12 @@ part=$out/dpm_chan
 # Abstract and netlists
 ODB=$chan_result/6_final.odb OUT=$part WORK=$logs $openroad "$scripts/handoff_abstract.tcl" \
   > "$logs/dpm_chan_abstract.log" 2>&1 || { tail -5 "$logs/dpm_chan_abstract.log"; fail "partition abstract"; }
-python3 "$scripts/pin_antenna.py" "$part/dpm_chan.lef" "$logs/dpm_chan.loads" "$cell_lef"
+openroad -python -no_init -exit "$scripts/pin_stubs.py" "$chan_result/6_final.odb" "$tech_lef" "$logs/dpm_chan.stubs" \
+  ${PIN_STUB_LIMITS:?PIN_STUB_LIMITS unset} clk > "$logs/dpm_chan_stubs.log" 2>&1 || { cat "$logs/dpm_chan_stubs.log"; fail "partition pin stubs"; }
+python3 "$scripts/pin_antenna.py" "$part/dpm_chan.lef" "$logs/dpm_chan.loads" "$cell_lef" \
+  --stubs "$tech_lef" "$logs/dpm_chan.stubs" || fail "partition antenna areas"
 python3 "$scripts/handoff_lef.py" "$part/dpm_chan.lef" "$logs/dpm_chan.pins" --obstructions met1,met2,met3,met4
-made_from dpm_chan/dpm_chan.lef "$chan_result/6_final.odb" "$cell_lef"
+made_from dpm_chan/dpm_chan.lef "$chan_result/6_final.odb" "$cell_lef" "$tech_lef"
 made_from dpm_chan/dpm_chan.v "$chan_result/6_final.odb"
 made_from dpm_chan/dpm_chan.pg.v "$chan_result/6_final.odb"
 

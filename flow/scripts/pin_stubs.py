@@ -10,7 +10,8 @@
 # MAX_DISTANCE um of the port's pin, and the net's wire inside the level
 # must be at most MAX_WIRE um. OUT gets one line a port: its name and the
 # side area (um2) of the level's metal on each routing layer of its net,
-# which pin_antenna.py states in the abstract. On a routed level that is
+# which pin_antenna.py states in the abstract (for a clock port, whose
+# net reaches the tree's first cells, only that line). On a routed level that is
 # each wire shape's perimeter times its layer's thickness in TECH.lef (the
 # technology LEF, whose antenna rules the check follows); before routing
 # it is estimated as a wire of the Manhattan distance, on the pin's layer,
@@ -86,13 +87,32 @@ def main():
     worst_wire = (0.0, "")
     routed = 0
     checked = 0
+    clocks_written = set()
     for bterm in block.getBTerms():
         net = bterm.getNet()
         if net is None or net.getSigType() in ("POWER", "GROUND"):
             continue
         name = bterm.getName()
         if name in clock_ports:
+            # The clock pin feeds the tree's first cells, which no limit
+            # here judges; its metal is written all the same: the routed
+            # wire, or before routing a wire from the pin to each cell pin
             clock_ports.discard(name)
+            clocks_written.add(name)
+            wire = net.getWire()
+            if wire is not None:
+                areas, _ = wire_side_areas(wire, dbu, thickness_of)
+            else:
+                layer = list(bterm.getBPins())[0].getBoxes()[0].getTechLayer()
+                if layer.getName() not in thickness_of:
+                    raise SystemExit(f"pin_stubs: layer {layer.getName()} has no thickness")
+                pin_x, pin_y = centre(bterm.getBBox())
+                length = 0.0
+                for iterm in net.getITerms():
+                    cell_x, cell_y = centre(iterm.getBBox())
+                    length += (abs(pin_x - cell_x) + abs(pin_y - cell_y)) / dbu
+                areas = {layer.getName(): 2.0 * length * thickness_of[layer.getName()]}
+            lines.append(name + "".join(f" {layer} {area:.4f}" for layer, area in sorted(areas.items())) + "\n")
             continue
         # Antenna diodes aside, which the abstract states as diffusion
         iterms = [i for i in net.getITerms() if i.getInst().getMaster().getType() != "CORE_ANTENNACELL"]
@@ -138,7 +158,7 @@ def main():
     with open(out_path, "w") as out:
         out.writelines(lines)
     kind = "routed" if routed else "placed, wire estimated from the distance"
-    print(f"pin_stubs: {checked} ports ({kind}); farthest cell {worst_distance[0]:.1f} um "
+    print(f"pin_stubs: {checked} ports and {len(clocks_written)} clock ports ({kind}); farthest cell {worst_distance[0]:.1f} um "
           f"({worst_distance[1]}), longest wire {worst_wire[0]:.1f} um ({worst_wire[1]})")
     if faults:
         for fault in faults:

@@ -38,18 +38,18 @@ dpm_chan,bench_load_start_ns,15914.1
 dpm_chan,bench_selftest_boundary_offset,5
 dpm_chan,bench_selftest_cycles,7174
 dpm_chan,bench_track_depth,16
-dpm_chan,cell_area_um2,97707.5
+dpm_chan,cell_area_um2,97552.3
 dpm_chan,core_area_um2,162151
 dpm_chan,die_area_um2,169893
 dpm_chan,excepted_endpoints,0
 dpm_chan,exceptions,2
-dpm_chan,hold_slack_ns,0.057102
+dpm_chan,hold_slack_ns,0.054449
 dpm_chan,period_ns,13.333
-dpm_chan,power_mw,6.38801
-dpm_chan,setup_slack_ns,0.149219
+dpm_chan,power_mw,6.37815
+dpm_chan,setup_slack_ns,-0.006115
 dpm_chan,synth_cells,8546
 dpm_chan,timed_endpoints,10122
-dpm_chan,wire_length_um,328247
+dpm_chan,wire_length_um,328499
 dpm_eco,bench_apb_access_ns,275
 dpm_eco,bench_ch0_inbound_peak,1
 dpm_eco,bench_ch1_inbound_peak,1

@@ -39,6 +39,12 @@ export PLACE_DENSITY = 0.62
 # check sees none of the partition's metal on a pin's net (pin_cells.tcl)
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/dpm_chan/pin_cells.tcl
 
+# Setup repair after the tree and after global routing aims 0.25 ns above
+# the limit: with the port buffers beside their pins, sign-off's extraction
+# read the lane_gnt paths into u_ring's write data enables 0.216 ns slower
+# than the flow's final report (-0.006 ns against +0.21 ns)
+export SETUP_SLACK_MARGIN = 0.25
+
 # ------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------

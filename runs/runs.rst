@@ -78,6 +78,11 @@ R028  dpm_chan                    GDS, SIGNOFF PASS     +0.15     0          +0.
 R028  dpm (repair round)          GDS, SIGNOFF PASS     +0.05     0          +0.11      0         0      311,270
 R028  dpm_eco_a (ECO A alone)     GDS, partial check    --        --         --         --        --     312,403
 R028  dpm_eco                     GDS, SIGNOFF PASS     +0.03     0          +0.11      --        0      312,884
+R029  dpm_chan (first build)      GDS, sign-off failed  -0.01     -0.06      +0.05      0         0      97,552
+R029  dpm_chan                    GDS, SIGNOFF PASS     +0.21     0          +0.05      0         0      97,604
+R029  dpm (repair round)          GDS, SIGNOFF PASS     +0.12     0          +0.13      0         0      309,629
+R029  dpm_eco_a (ECO A alone)     GDS, partial check    --        --         --         --        --     310,650
+R029  dpm_eco                     GDS, SIGNOFF PASS     +0.11     0          +0.13      --        0      311,100
 ====  ==========================  ====================  ========  =========  =========  ========  =====  ===========
 
 A dash means the stage that gives the figure was not reached. R004's partition
@@ -110,7 +115,7 @@ ECO A and ECO B as rounds of their own, stage by stage in one build; ECO A's
 row is its check of logic, placement, bench and goals only. R021 is the release run:
 ``make release`` from a clean clone through its ``make signoff`` part, with
 the release bars run by hand on its build; its base is identical to R020's.
-R022 is ``make release`` as one command from a clean clone, release bars included; its databases are identical to R021's. R023 measured R022's databases only (no row). R024's ECO revision was built on R022's base; (1) its sign-off failed lvs, levels and record only because the development build's partition GDS postdates the partition's sign-off. R025 rebuilt the base with the new partition budgets at THREADS=6; (2) its top failed sign-off's antenna check on one net; its worst removal check is +0.01 ns. R026 rebuilt both levels with the top timed through the partition's budget view (partition at THREADS=6, the rest at THREADS=8), outside a release run and without --record; (3) its ECO revision's sign-off passed 31 checks and failed only record, because the development copy's runs/signoff.csv held the figures of an earlier run of that level in the same copy, which had stopped for want of its databases; a run with --record writes them. R027 is ``make release`` of release 1.1 as one command from a clean clone at THREADS=8, release bars and hand-off included; its databases are identical to R026's, and its figures are its own recorded runs'. Release 1.0 is commit f4fe75f, signed off by R022; release 1.1 is commit d5b0b3d, signed off by R027. R028 lays both levels out again after the RTL change of commit e8ef79f (see RTL freeze), stage by stage in a clean clone (its record gives the steps and commits); it is no release run, and its rows are its recorded sign-off runs. R006 and R007 were stopped after the third routing pass, too early
+R022 is ``make release`` as one command from a clean clone, release bars included; its databases are identical to R021's. R023 measured R022's databases only (no row). R024's ECO revision was built on R022's base; (1) its sign-off failed lvs, levels and record only because the development build's partition GDS postdates the partition's sign-off. R025 rebuilt the base with the new partition budgets at THREADS=6; (2) its top failed sign-off's antenna check on one net; its worst removal check is +0.01 ns. R026 rebuilt both levels with the top timed through the partition's budget view (partition at THREADS=6, the rest at THREADS=8), outside a release run and without --record; (3) its ECO revision's sign-off passed 31 checks and failed only record, because the development copy's runs/signoff.csv held the figures of an earlier run of that level in the same copy, which had stopped for want of its databases; a run with --record writes them. R027 is ``make release`` of release 1.1 as one command from a clean clone at THREADS=8, release bars and hand-off included; its databases are identical to R026's, and its figures are its own recorded runs'. Release 1.0 is commit f4fe75f, signed off by R022; release 1.1 is commit d5b0b3d, signed off by R027. R028 lays both levels out again after the RTL change of commit e8ef79f (see RTL freeze), stage by stage in a clean clone (its record gives the steps and commits); it is no release run, and its rows are its recorded sign-off runs. R029 lays both levels out again with the partition's ports changed (its record gives the steps); its first partition build failed sign-off setup and was rebuilt from the clock tree, and its rows but that one are its recorded sign-off runs. R006 and R007 were stopped after the third routing pass, too early
 (R006 says why). R003's partition
 figures after its tree are the flow's report from before its post-tree repair
 (the repair did not exist yet); R003 explains them.
@@ -164,6 +169,9 @@ R026 ECO         +0.11        0            +0.14        --           0          
 R028 flow        -0.14        --           +0.11        0            --           --            --
 R028 round       +0.05        0            +0.11        0            0            0             311,270
 R028 ECO         +0.03        0            +0.11        --           0            0             312,884
+R029 flow        -0.06        --           +0.10        0            --           --            --
+R029 round       +0.12        0            +0.13        0            0            0             309,629
+R029 ECO         +0.11        0            +0.13        --           0            0             311,100
 ===============  ===========  ===========  ===========  ===========  ===========  ============  ===========
 
 Setup and TNS (func mode, ss_100C_1v60), hold (ff_n40C_1v95), DRC markers and area (cells of the top
@@ -216,3 +224,6 @@ The steps were as follows:
 - R028 rebuilt both levels after the channel's change; its top's repair round took -0.138 ns to +0.053 ns,
   and the ECO rounds needed a chain successor found behind a repair buffer, scan inputs left out of ECO A's
   moved loads and repeaters on ECO B's two long read data nets.
+- R029 rebuilt both levels with each partition port's buffer beside its pin and the pins' stubs stated
+  in the abstract's antenna areas; its partition needed a setup margin of 0.25 ns, its top's repair
+  round took -0.056 ns to +0.122 ns, and the hold budget of u_chan1/scan_in[0] is missed by 7 ps.

@@ -9,20 +9,21 @@ buffer, checks and generates a CRC-32 per sector, and returns completions in
 submission order. The channel port is hardened once as the partition `dpm_chan` and
 placed twice; everything else is the top level `dpm`.
 
-<img src="runs/images/r028_eco_final.png" alt="ECO revision of the top, routed (run R028)" width="480">
+<img src="runs/images/r029_eco_final.png" alt="ECO revision of the top, routed (run R029)" width="480">
 
 ## Status
 
-The design at commit 312d96a is laid out and signed off by run R028
-(runs/r028_dropped_words_rebuild.rst), from a clean clone at THREADS=8 with an
-empty HOME. Every level gives SIGNOFF PASS with --record (partition 27 checks,
-top 30, ECO revision 31; ECO A alone SIGNOFF PARTIAL with its 9 checks, by
-design) and every own check of both revisions passes. The figures in the table
-below are R028's. R028 is no release run: `make signoff` stopped in ECO A's
-round, and its remaining steps ran by hand on the same build after the three
-ECO fixes below; the release bars and `make handoff` were not run on it. Release
-1.1 is commit d5b0b3d (run R027), release 1.0 commit f4fe75f (run R022); both
-predate the change below.
+The design at commit 4dd9e6e is laid out and signed off by run R029
+(runs/r029_partition_pin_stubs.rst), made by `make signoff THREADS=8` with an
+empty HOME after the partition had been built from the same files. Every
+level gives SIGNOFF PASS with --record (partition 27 checks, top 30, ECO
+revision 31; ECO A alone SIGNOFF PARTIAL with its 9 checks, by design). Every
+own check of both revisions passes but one: budget-check, where the hold
+budget of channel 1's scan_in[0] is missed by 7 ps on the base and 5 ps on
+the ECO revision (open work below), so `make signoff` exits 1. The figures in
+the table below are R029's. R029 is no release run; the release bars and
+`make handoff` were not run on it. Release 1.1 is commit d5b0b3d (run R027),
+release 1.0 commit f4fe75f (run R022); both predate the changes below.
 
 Since release 1.1:
 
@@ -45,51 +46,71 @@ Since release 1.1:
   scan inputs out of the loads that it moves behind its request holds, and
   ECO B drives its two long read data nets through repeaters; all three were
   needed on the rebuilt top (R028).
+- Each partition port's buffer sits beside its pin, on a net that no later
+  repair changes (flow/dpm_chan/pin_cells.tcl), and the partition's abstract
+  states each pin's remaining stub of partition metal in its antenna areas
+  (flow/scripts/pin_stubs.py, pin_antenna.py; Specification, section 10.3).
+  The top's antenna check reads a partition copy only through its abstract;
+  in R028's layout the net into u_chan1/lane_rdata[23] broke the met3 rule
+  (6355 against 5738, measured on the GDS with the partition's metal and
+  gates) over 67 um of partition metal that the check did not see. The
+  partition's setup repair now aims 0.25 ns above the limit, which sign-off's
+  extraction needed once the port buffers had moved.
 - Interface, section 4 states that a write completes no sooner than 8 cycles
   after its last beat taken on host_wr, once its data are in the buffer, also
   when its status came first (text only; the design is unchanged).
 
-| Target | Limit | Measured (R028) | Source |
+| Target | Limit | Measured (R029) | Source |
 |---|---|---|---|
 | Sustained host rate, dual read | at least 0.95 beat per cycle | 0.9989, both revisions | bench run test=workload |
 | Mid-sector formatter stalls | none | 0 | bench run test=workload |
 | Size | about 36,000 cells (estimate) | 22,861 at the top and 8,546 in each partition copy at synthesis, 39,953 in all | sign-off size check |
 | Outline | die at most 6,240,000 um2 | 6,236,570 um2 (3092.8 x 2016.5 um); core 3072.3 x 1993.8 um, aspect 1.54 | sign-off figures |
 | Starting utilization | 44% | 44.05% | utilization.py |
-| Flops behind clock gates | at least 90% | 99.7% flat (7,539 of 7,558; ECO revision 7,549 of 7,570); 100% in the partition | gated_share.py |
-| Setup at ss_100C_1v60, 13.333 ns, OCV | met | partition +0.149 ns; top +0.053 ns after the repair round (-0.138 ns before it); flat +0.066 ns; ECO revision +0.035 ns, flat +0.048 ns | sign-off and flat_timing.tcl |
-| Hold at ss and ff | met | partition +0.057 ns; top +0.112 ns; flat +0.120 ns at ff_n40C_1v95; ECO revision +0.112 ns, flat +0.120 ns | sign-off and flat_timing.tcl |
-| Partition port budgets at both copies' pins | every pin kept | base: setup +0.182 ns (u_chan0/stat_valid), shift setup +2.094 ns, hold +0.001 ns (u_chan1/scan_in[1]); ECO revision: setup +0.185 ns (u_chan0/stat_valid), shift setup +2.095 ns, hold +0.002 ns (u_chan1/scan_in[1]), channel 1's grant +0.668 ns (base +1.669 ns) | budget_check.tcl |
-| Clock insertion delay, flat | at most 3.5 ns | 3.097 ns at ss (apb_pclk 1.887 ns); ECO revision 3.096 ns (apb_pclk 1.944 ns) | flat_clock.tcl |
-| SRAM read data hold at the bank registers, flat | met at ss and ff | +4.096 ns at ss and +0.773 ns at ff (g_bank[2] rdata[9], clocked 0.329 / 0.125 ns after its clk0); ECO revision +4.095 and +0.773 ns | flat_clock.tcl |
-| Routing congestion | no overflow, channels at most 60% | 0 overflow at 14.62% of the tracks; channels at most 25.8% | global route; channel_tracks.py |
-| Idle power over full-load power | at most 15% | 1.89% (ECO revision 1.91%) | idle_power.py |
+| Flops behind clock gates | at least 90% | 99.75% flat (ECO revision 99.72%); 100% in the partition (1,647 of 1,647) | gated_share.py |
+| Setup at ss_100C_1v60, 13.333 ns, OCV | met | partition +0.211 ns; top +0.122 ns after the repair round (-0.056 ns before it); flat +0.121 ns; ECO revision +0.106 ns, flat +0.106 ns | sign-off and flat_timing.tcl |
+| Hold at ss and ff | met | partition +0.053 ns; top +0.132 ns; flat +0.147 ns at ff_n40C_1v95; ECO revision +0.126 ns, flat +0.140 ns | sign-off and flat_timing.tcl |
+| Partition port budgets at both copies' pins | every pin kept | **missed**: hold -0.007 ns at u_chan1/scan_in[0] in func and shift mode (ECO revision -0.005 ns); setup +0.215 ns (u_chan0/stat_valid), shift setup +1.155 ns (u_chan1/rst_n); ECO revision setup +0.046 ns (u_chan1/lane_req_bank[2]), shift setup +1.177 ns | budget_check.tcl |
+| Clock insertion delay, flat | at most 3.5 ns | 3.031 ns at ss (apb_pclk 2.031 ns); ECO revision 3.044 ns (apb_pclk 2.032 ns) | flat_clock.tcl |
+| SRAM read data hold at the bank registers, flat | met at ss and ff | +4.134 ns at ss (g_bank[6] rdata[30], clocked 0.313 ns after its clk0) and +0.784 ns at ff (g_bank[6] rdata[7], 0.119 ns); ECO revision +4.133 and +0.783 ns | flat_clock.tcl |
+| Routing congestion | no overflow, channels at most 60% | 0 overflow at 14.71% of the tracks; channels at most 25.8% | global route; channel_tracks.py |
+| Idle power over full-load power | at most 15% | 1.97% (ECO revision 1.99%) | idle_power.py |
 | Static IR drop per rail, both levels added | 2.5% (1.75% top, 0.75% partition) | VDD 0.224%, VSS 0.231% (top 0.212% and 0.223%, partition 0.011% and 0.008%); ECO revision the same, fed only at the met5 strap ends on the west and east edges | sign-off ir and ir_total.py |
-| DRC, LVS, antennas | clean | partition, base top and ECO revision clean (density not checked) | sign-off |
+| DRC, LVS, antennas | clean | partition, base top and ECO revision clean (density not checked; sign-off's antenna check reads each partition copy through its abstract, see open work) | sign-off |
 | Scan shift, every chain | all chains shift | 16 of 16 flat, 2 of 2 partition, 16 of 16 top, both revisions | scan-sim |
 | Control outputs after reset (four-state) | none unknown | 20 of 20 known, both revisions | reset-sim |
 | Macros, partitions, pins on the final top | as placed | held on base and ECO revision | macros-final |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (97,707 um2, 6.39 mW) | signoff |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, after the repair round (311,270 um2, 98.02 mW) | signoff |
-| ECO A alone on the base | at most 150 cells added, 1% moved, equivalent to its RTL, clock tree frozen | 51 added, 0.083% moved (the round's log: 50 added, 0 removed, 50 resized, 26 moved); equivalent to the RTL with ECO A's patch; clock tree unchanged but its 6 new flops | dpm_eco_a (logic, placement, bench, goals) |
-| ECO B on ECO A's result | same | 21 added, 0 moved (the round's log: 21 added, 2 removed, 5 resized); clock tree unchanged but its 6 new flops | dpm_eco |
-| ECO paths, flat setup at ss | no less than the base's worst path (+0.066 ns flat) | through the ECOs' logic +0.726 ns, from and to their registers +1.244 / +2.380 ns, into u_chan0 / u_chan1 input pins +0.583 / +0.600 ns; the ECO revision's whole design +0.048 ns on the base's own path | eco_margins.tcl |
-| ECO revision sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks (setup +0.035 ns, hold +0.112 ns, 312,884 um2, 98.11 mW) | signoff |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (97,604 um2, 6.38 mW) | signoff |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, after the repair round (309,629 um2, 97.71 mW) | signoff |
+| ECO A alone on the base | at most 150 cells added, 1% moved, equivalent to its RTL, clock tree frozen | 0.026% moved (the round's log: 50 added, 0 removed, 26 resized, 8 moved); equivalent to the RTL with ECO A's patch; clock tree unchanged but its 6 new flops | dpm_eco_a (logic, placement, bench, goals) |
+| ECO B on ECO A's result | same | 0 moved (the round's log: 21 added, 2 removed, 0 resized); clock tree unchanged but its 6 new flops | dpm_eco |
+| ECO paths, flat setup at ss | no less than the base's worst path (+0.121 ns flat) | through the ECOs' logic +0.436 ns, from and to their registers +1.401 / +0.588 ns, into u_chan0 / u_chan1 input pins +0.728 / +0.740 ns; the ECO revision's whole design +0.106 ns on the base's own path | eco_margins.tcl |
+| ECO revision sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks (setup +0.106 ns, hold +0.126 ns, 311,100 um2, 97.80 mW) | signoff |
 
 Open work:
 
-- The top's worst path, host_wr_valid into host lane 0's clock gate, has
-  +0.053 ns of sign-off slack on the base and +0.035 ns on the ECO revision
-  (R027: +0.130 and +0.108 ns). The top's placement moved with the
-  partition's new netlist; the next path is +0.141 ns (cmd_valid into the
-  tracker's clock gate, +0.135 ns on the ECO revision). The ECO revision's
-  18 ps less on the same path is no ECO path; R027's record traced the same
-  loss to coupling from nets that the ECO rounds route again.
-- The hold budget of channel 1's scan_in[1] (0.100 ns) is kept by 1 ps on the
-  base (+0.002 ns on the ECO revision); it passes, and a rebuilt top may move it.
-- The partition's sign-off views are up to 26 ps optimistic against flat
-  timing in setup (u_chan0/evt_stat_entry[2], three output pins over 20 ps)
-  and 20 ps in hold (u_chan0/tx_data[3]) on the base, and 31 ps (u_chan1/rx_level[3]) and 20 ps on the ECO revision. The
+- Miss: the top delivers scan_in[2] to channel 1's scan_in[0] 7 ps earlier
+  than the partition's 0.100 ns hold budget allows on the base (5 ps on the
+  ECO revision), in func and shift mode; budget-check fails on both
+  revisions. Flat hold passes (+0.147 ns at ff, +0.140 ns on the ECO
+  revision). The top's repair does not time the hold budgets; R028 kept the
+  next pin, scan_in[1], by 1 ps. Not repaired.
+- Sign-off's antenna check, like the top's flow, sees each partition copy only
+  through its abstract. The abstract now states each pin's stub of partition
+  metal in its antenna areas (Specification, section 10.3), on two
+  assumptions that flow/scripts/pin_antenna_cover.py found true on all 462
+  partition nets of R029's base: every top net into a partition input has a
+  cell's diffusion, and every partition output loads a cell. No check of the
+  project measures the antenna ratios on the merged GDS.
+- The top's own hand-off LEF states the antenna areas of the top's cells on
+  each pin's net but not the top's own metal between pin and cells, the
+  fault that the partition's abstract had; the chip's check would not see it.
+- The top's worst path is cmd_valid into the tracker's clock gate, +0.121 ns
+  flat (+0.106 ns on the ECO revision).
+- The partition's sign-off views are up to 15 ps optimistic against flat
+  timing in setup (u_chan0/lane_req_wdata[0]) and 22 ps in hold
+  (u_chan1/tx_data[29], four pins over 20 ps) on the base, and 16 and 21 ps
+  on the ECO revision. The
   integration notes ask for 60 ps of margin at the partition outputs where
   the chip reads the views.
 - dout0's hold is measured on a deck that keeps the SRAM's port 0 periphery
@@ -98,7 +119,7 @@ Open work:
   the other bits and patterns were not simulated (model/sram_hold).
 - The top's own hand-off Liberty is still write_timing_model's, without the
   derates on its checks, and is for planning only. The hand-off views were
-  not made for R028.
+  not made for R028 or R029.
 - Mutants at the top: 20 (the self-test's quiet term with both channels taken
   as idle) survives. Since the change above, a channel that is not idle holds
   a part or its data, and the tracker is then not empty either, so no
@@ -107,11 +128,11 @@ Open work:
   finish in time. The partition's draw has no survivor.
 - The rtl check leaves 76 of 13,940 compare points of the top (76 of 13,958
   in ECO A, 74 of 13,975 in the ECO revision) to 20,000 cycles of random
-  simulation rather than a proof (R028).
-- Four APB cells lie inside channel keep-outs after the repair round in R028
-  (u_apb/_149_, u_apb/bridge_req and the two stages of the core reset
-  synchronizer), and eight on the ECO revision, the other four ECO B's decode cells and write data flops placed beside their anchor cells in the APB slave (macros-final lists them). The placement-stage
-  rule holds.
+  simulation rather than a proof (R029).
+- Six APB cells lie inside channel keep-outs after the repair round in R029
+  (u_apb/_167_, _283_, _284_, _293_, _299_ and the second stage of the core
+  reset synchronizer), and 14 on the ECO revision (macros-final lists them).
+  The placement-stage rule holds.
 - The ECO round extracts the routed top once in its own session to size the
   routed paths, and an extraction rewrites the wires it measures (it broke
   the next round's routing when it came last, see R021); sign-off's DRC, LVS
@@ -159,7 +180,7 @@ needs rumur (`apt-get install rumur`), and the model tests need pytest, which
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test: bench and mutants through signoff, the bench on the ECO revision's RTL and the arbiter's unit check, the model tests, both levels placed, `signoff run --early` on each level, the floorplan, scan, supply (at both levels) and clock-gate checks with their fault tests, and the fault tests of the path triage and pin antenna scripts |
+| `make test` | the CI test: bench and mutants through signoff, the bench on the ECO revision's RTL and the arbiter's unit check, the model tests, both levels placed, `signoff run --early` on each level, the floorplan, scan, supply (at both levels) and clock-gate checks with their fault tests, the partition's pin stub check (flow/scripts/pin_stubs.py) with its fault test, and the fault tests of the path triage and pin antenna scripts |
 | `make bench` | `signoff run signoff/dpm.toml --only lock,design,bench,coverage,mutants` |
 | `make model` | the Murphi models (about five minutes) |
 | `make place` | partition to clock tree and views (its budget view among them, which the top times setup through), top to global placement |

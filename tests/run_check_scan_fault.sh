@@ -82,7 +82,11 @@ elif fault == "scan_enable":
 elif fault == "two_clocks":
     clock = middle.findITerm("CLK")
     clock.disconnect()
-    clock.connect(block.findBTerm("rst_n").getNet())
+    # The port's net is dont_touch (flow/dpm_chan/pin_cells.tcl), which
+    # odb enforces on connect; the copy drops the flag
+    reset = block.findBTerm("rst_n").getNet()
+    reset.setDoNotTouch(False)
+    clock.connect(reset)
 elif fault == "first_stage_last":
     chain[-1].rename("u_fault_sync/stage1_q")
 else:

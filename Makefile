@@ -101,9 +101,10 @@ chan-cts: chan-place
 # Timing views and abstract of the partition for the top (write_views.tcl).
 # CI places the top early, against the partition with its clock tree and
 # placement parasitics; sign-off builds the top against the routed
-# partition with VIEW_SOURCE=6_final. The budget view (budget_view.py) is
-# the slow view with the port budgets as its arcs, which the top's flow
-# and repair round time the partition with.
+# partition with VIEW_SOURCE=6_final. The budget views (budget_view.py)
+# are the slow view with the setup budgets as its arcs and the fast view
+# with the hold budgets as its arcs, which the top's flow and repair round
+# time the partition with.
 VIEW_SOURCE ?= 4_cts
 VIEW_SPEF    = $(if $(filter 6_final,$(VIEW_SOURCE)),$(CHAN_RESULT)/6_final.spef,none)
 
@@ -135,6 +136,12 @@ endif
 	  || { tail -20 $(CHAN_WORK)/abstract/budget/budget_view.log; exit 1; }
 	python3 flow/scripts/budget_view.py $(CHAN_WORK)/abstract/dpm_chan_slow.lib $(CHAN_WORK)/abstract/budget/arrivals.txt \
 	  0.4 1.05 $(CHAN_WORK)/abstract/budget/dpm_chan_slow.lib
+	ODB=$(CHAN_RESULT)/$(VIEW_SOURCE).odb SPEF=$(VIEW_SPEF) LIB=$(SC_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib SIDE=min \
+	  OUT=$(CHAN_WORK)/abstract/budget/earliest.txt FLOW_HOME=$(FLOW_HOME) \
+	  openroad -no_init -exit flow/scripts/budget_view.tcl > $(CHAN_WORK)/abstract/budget/budget_view_fast.log 2>&1 \
+	  || { tail -20 $(CHAN_WORK)/abstract/budget/budget_view_fast.log; exit 1; }
+	python3 flow/scripts/budget_view.py --hold $(CHAN_WORK)/abstract/dpm_chan_fast.lib $(CHAN_WORK)/abstract/budget/earliest.txt \
+	  0.05 0.95 $(CHAN_WORK)/abstract/budget/dpm_chan_fast.lib
 
 chan-finish: chan-cts
 	$(CHAN_FLOW) route finish
@@ -215,7 +222,7 @@ closure-round:
 # so that every check reports. Each run writes its figures to
 # runs/signoff.csv, to be committed with the run's record.
 OWN_CHECKS = scan-sim reset-sim flat-timing budget-check view-compare flat-clock idle-power ir-total utilization \
-             gated-flat macros-final
+             gated-flat macros-final pin-stubs
 VERDICTS   = $(ROOT)/build/verdicts
 
 

@@ -21,7 +21,9 @@ foreach bit {16 17} {
   if {[llength [$pin getITerms]] != 0} {
     error "eco_b: apb_pwdata\[$bit\] is read already"
   }
-  set data [eco_out [eco_cell buf_2 eco_input_pwdata$bit [list A $pin]]]
+  # The input buffer beside the pin: placed beside the flop, it left
+  # 156 um of wire on the pin's net in R029
+  set data [eco_out [eco_beside_pin [eco_cell buf_2 eco_input_pwdata$bit [list A $pin]] "apb_pwdata\[$bit\]"]]
   set flop [eco_flop sedfxtp_1 "u_apb/bridge_wdata\[$bit\]\$_DFFE_PP_" $write_reference [list D $data DE $enable]]
   set wdata($bit) [eco_new_net "bridge_wdata\[$bit\]"]
   eco_connect [$flop findITerm Q] $wdata($bit)

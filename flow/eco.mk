@@ -52,13 +52,16 @@ eco-base-spef: $(if $(ECO_AFTER_TOP),top-closure)
 	  || { tail -20 $(ECO_BASE_DIR)/extract_corners.log; exit 1; }
 
 # The partition's slow view with its input budgets as setup arcs and its
-# output budgets as the least clock-to-output delays (budget_view.py). The
-# rounds time the top with it, so that their repair holds each partition
-# pin to its budget, not only to the slack left inside the partition. In
-# R022 the grant reached channel 1 after its budget while the path still
-# met timing.
+# output budgets as the least clock-to-output delays, and its fast view
+# with its earliest input arrivals as hold arcs and its earliest output
+# arrivals as the most clock-to-output delays (budget_view.py). The rounds
+# time the top with both, so that their repair holds each partition pin to
+# its budget, not only to the slack left inside the partition. In R022 the
+# grant reached channel 1 after its budget while the path still met
+# timing; in R029 scan_in[2] reached u_chan1/scan_in[0] 7 ps before it.
 ECO_BUDGET_DIR  = $(ECO_WORK)/budget_view
 ECO_BUDGET_VIEW = $(ECO_BUDGET_DIR)/dpm_chan_slow.lib
+ECO_HOLD_VIEW   = $(ECO_BUDGET_DIR)/dpm_chan_fast.lib
 
 eco-budget-view: $(if $(ECO_AFTER_TOP),top-synth)
 	mkdir -p $(ECO_BUDGET_DIR)
@@ -66,6 +69,10 @@ eco-budget-view: $(if $(ECO_AFTER_TOP),top-synth)
 	  OUT=$(ECO_BUDGET_DIR)/arrivals.txt openroad -no_init -exit flow/scripts/budget_view.tcl > $(ECO_BUDGET_DIR)/budget_view.log 2>&1 \
 	  || { tail -20 $(ECO_BUDGET_DIR)/budget_view.log; exit 1; }
 	python3 flow/scripts/budget_view.py $(CHAN_WORK)/abstract/dpm_chan_slow.lib $(ECO_BUDGET_DIR)/arrivals.txt 0.4 1.05 $(ECO_BUDGET_VIEW)
+	ODB=$(CHAN_RESULT)/6_final.odb SPEF=$(CHAN_RESULT)/6_final.spef LIB=$(SC_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib SIDE=min \
+	  OUT=$(ECO_BUDGET_DIR)/earliest.txt openroad -no_init -exit flow/scripts/budget_view.tcl > $(ECO_BUDGET_DIR)/budget_view_fast.log 2>&1 \
+	  || { tail -20 $(ECO_BUDGET_DIR)/budget_view_fast.log; exit 1; }
+	python3 flow/scripts/budget_view.py --hold $(CHAN_WORK)/abstract/dpm_chan_fast.lib $(ECO_BUDGET_DIR)/earliest.txt 0.05 0.95 $(ECO_HOLD_VIEW)
 
 # ECO A on a copy of the signed-off top's database, then ECO B on ECO A's
 # routed result. Round A extracts its result at both corners, for round B's
@@ -94,13 +101,13 @@ eco-step:
 	rm -f $(ECO_STEP_RESULT)/no_access_pins.txt
 	for attempt in 1 2 3 4; do \
 	  if $(TOP_FLOW) FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(ROOT)/flow/scripts/eco_round.tcl \
-	       ECO_SCRIPTS="$(ECO_SCRIPTS)" ECO_SPEF_DIR=$(ECO_SPEF_DIR) PARTITION_SLOW_LIB=$(ECO_BUDGET_VIEW) \
+	       ECO_SCRIPTS="$(ECO_SCRIPTS)" ECO_SPEF_DIR=$(ECO_SPEF_DIR) PARTITION_SLOW_LIB=$(ECO_BUDGET_VIEW) PARTITION_FAST_LIB=$(ECO_HOLD_VIEW) \
 	       RUN_LOG_NAME_STEM=6_0_eco run; then break; fi; \
 	  pins=$$(cat $(ECO_STEP_RESULT)/no_access_pins.txt 2>/dev/null | wc -l); \
 	  if [ $$pins -lt $$attempt ] || [ $$attempt = 4 ]; then exit 1; fi; \
 	done
 	cp $(ECO_STEP_RESULT)/6_1_fill.sdc $(ECO_STEP_RESULT)/6_final.sdc
-	$(TOP_FLOW) FLOW_VARIANT=$(ECO_VARIANT) PARTITION_SLOW_LIB=$(ECO_BUDGET_VIEW) do-6_report do-gds
+	$(TOP_FLOW) FLOW_VARIANT=$(ECO_VARIANT) PARTITION_SLOW_LIB=$(ECO_BUDGET_VIEW) PARTITION_FAST_LIB=$(ECO_HOLD_VIEW) do-6_report do-gds
 
 eco: eco-round
 
@@ -157,7 +164,7 @@ eco-margins:
 # ECO revision's sign-off; those in ECO_VIEW_CHECKS read its report,
 # netlist and extraction, and arb-check copies the ECO sources again,
 # which that sign-off reads.
-ECO_DB_CHECKS   = scan-sim reset-sim idle-power utilization gated-flat macros-final
+ECO_DB_CHECKS   = scan-sim reset-sim idle-power utilization gated-flat macros-final pin-stubs
 ECO_VIEW_CHECKS = flat-timing budget-check view-compare flat-clock ir-total arb-check
 ECO_CHECKS     ?= $(ECO_DB_CHECKS) $(ECO_VIEW_CHECKS)
 

@@ -26,7 +26,7 @@ CHAN_FINAL_SPEF  ?= $(TARGET_CHAN_DIR)/6_final.spef
 CHAN_FLOORPLAN   ?= $(TARGET_CHAN_DIR)/2_floorplan.odb
 CHAN_REPORT      ?= $(TARGETS_ROOT)/build/signoff/dpm_chan/report.json
 
-.PHONY: idle-power ir-total utilization gated-flat macros-final
+.PHONY: idle-power ir-total utilization gated-flat macros-final pin-stubs
 
 # ------------------------------------------------------------------
 # Checks, each followed by its fault test
@@ -55,3 +55,12 @@ macros-final:
 	openroad -python -no_init -exit $(TARGETS_ROOT)/flow/scripts/check_floorplan.py $(dir $(TOP_FLOORPLAN)) \
 	  $(TARGETS_ROOT)/flow/dpm/pin_order.cfg $(TARGETS_ROOT)/signoff/pending $(CHAN_FLOORPLAN) $(TOP_FINAL_ODB)
 	$(TARGETS_ROOT)/tests/macros_final_fault.sh $(dir $(TOP_FLOORPLAN)) $(CHAN_FLOORPLAN) $(TOP_FINAL_ODB)
+
+# The top's own metal on each pin's net, which its hand-off LEF states
+# (handoff_build.sh): the first cell on each port's net within the limits
+# beside its pin, and no metal on an unread input's net
+pin-stubs:
+	mkdir -p $(TARGETS_WORK)
+	openroad -python -no_init -exit $(TARGETS_ROOT)/flow/scripts/pin_stubs.py $(TOP_FINAL_ODB) \
+	  $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(TARGETS_WORK)/dpm.stubs $(PIN_STUB_LIMITS) clk apb_pclk
+	$(TARGETS_ROOT)/tests/pin_stubs_fault.sh $(TOP_FINAL_ODB) clk apb_pclk

@@ -3,8 +3,8 @@
 # pin_antenna_fault.sh
 # Antenna areas of an abstract's pins: written on a good case, with and
 # without the level's own metal on each pin's net (stubs), and the script
-# stops on an input that reaches no gate, a wrong unread list or a stub
-# that it cannot state
+# stops on an input that reaches no gate, a wrong unread list, a stub
+# that it cannot state or metal on an unread input's net
 # ------------------------------------------------------------------
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -68,5 +68,9 @@ expect_stop "$case_dir/block.loads" --stubs "$tech" "$work/layer.stubs" --unread
 printf 'in_a met3\nout_y met3 5.0\n' > "$work/bad.stubs"
 expect_stop "$case_dir/block.loads" --stubs "$tech" "$work/bad.stubs" --unread in_unread    # an unreadable line
 expect_stop "$case_dir/block.loads" --stubs "$tech" --unread in_unread                    # stubs without their file
+printf 'in_a met2 0.7 met3 17.6\nout_y met3 5.0\nin_unread met3 2.0\n' > "$work/unread.stubs"
+expect_stop "$case_dir/block.loads" --stubs "$tech" "$work/unread.stubs" --unread in_unread  # metal on an unread input's net
+printf 'in_a met2 0.7 met3 17.6\nout_y met3 5.0\n' > "$work/no_unread.stubs"
+expect_stop "$case_dir/block.loads" --stubs "$tech" "$work/no_unread.stubs" --unread in_unread  # an unread input without a stub line
 [ $bad = 0 ] || exit 1
-echo "pin_antenna_fault: PASS (good cases written, 11 bad inputs stopped)"
+echo "pin_antenna_fault: PASS (good cases written, 13 bad inputs stopped)"

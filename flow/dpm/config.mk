@@ -25,9 +25,14 @@ export ADDITIONAL_GDS  = $(SRAM_GDS) $(PROJECT_ROOT)/build/dpm_chan/results/sky1
 # each partition pin to its budget. Through the plain view, R025's top took
 # 0.43 ns more after u_chan1/lane_req_bank[1] than the partition allows
 # while its own timing passed.
+# Hold is timed through the partition's fast budget view, whose hold arcs
+# and least clock-to-output delays state the hold budgets. Through the
+# plain fast view, R029's top delivered scan_in[2] to u_chan1/scan_in[0]
+# 7 ps before the partition's budget while its own hold passed.
 PARTITION_SLOW_LIB ?= $(PARTITION_DIR)/budget/dpm_chan_slow.lib
+PARTITION_FAST_LIB ?= $(PARTITION_DIR)/budget/dpm_chan_fast.lib
 SLOW_MACRO_LIBS = $(SRAM_LIB) $(PARTITION_SLOW_LIB)
-FAST_MACRO_LIBS = $(SRAM_LIB) $(PARTITION_DIR)/dpm_chan_fast.lib
+FAST_MACRO_LIBS = $(SRAM_LIB) $(PARTITION_FAST_LIB)
 
 TYP_MACRO_LIBS  = $(SRAM_LIB) $(PARTITION_DIR)/dpm_chan_typ.lib
 

@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------
 # global_place.tcl
-# Channels, port buffers and test mode net after global placement
+# Channels, port buffers, test mode net and port nets after global placement
 # ------------------------------------------------------------------
 
 source [file join [file dirname [file normalize [info script]]] channel_clear.tcl]
@@ -61,3 +61,51 @@ repair_design_helper
 unset_case_analysis $test_loads
 set_case_analysis 0 [get_ports test_mode]
 puts "global_place: test_mode now drives [llength [get_pins -of_objects [get_nets test_mode] -filter {direction == input}]] pins"
+
+# ------------------------------------------------------------------
+# Port nets held short
+# ------------------------------------------------------------------
+
+# A chip sees the top through its LEF, whose pins state the gate and
+# diffusion areas of the cells on each pin's net and the top's own metal
+# there (pin_antenna.py, from pin_stubs.py). pin_stubs.py fails on a stub
+# beyond PIN_STUB_LIMITS: the first cell on each port's net must lie
+# beside its pin. The repair above put its own buffer at the head of the
+# test_mode net (69 um from the pin in R029), which therefore moves beside
+# the pin too. Each port's net is then dont_touch, so that no later repair
+# puts a hold or repair buffer between a pin and its first cell. Clock
+# ports are left to the tree.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set test_bterm [$block findBTerm test_mode]
+set test_iterms [[$test_bterm getNet] getITerms]
+set test_first none
+if {[llength $test_iterms] == 1} {
+  set inst   [[lindex $test_iterms 0] getInst]
+  set box    [$test_bterm getBBox]
+  set width  [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - $width)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - $height)}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set test_first [$inst getName]
+} else {
+  # pin_stubs.py fails on such a net at the end of the flow
+  puts "global_place: the test_mode net reaches [llength $test_iterms] cell pins after its repair, 1 expected"
+}
+set held 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports
+      || [llength [$net getITerms]] == 0} {
+    continue
+  }
+  $net setDoNotTouch 1
+  incr held
+}
+puts "global_place: test_mode's first cell $test_first beside its pin; $held port nets dont_touch"

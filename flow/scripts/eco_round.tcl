@@ -163,6 +163,29 @@ proc eco_anchor_at {iterms} {
   set ::eco_anchor [list [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]]
 }
 
+# A new cell at the head of a port's net goes beside the port's pin, and
+# the net is made dont_touch, as the top's flow does (global_place.tcl),
+# so that the pin's stub stays within the limits that the hand-off LEF's
+# antenna areas cover (pin_stubs.py)
+proc eco_beside_pin {inst port} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} {
+    error "eco: no port $port"
+  }
+  set core   [$block getCoreArea]
+  set box    [$bterm getBBox]
+  set width  [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - $width)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - $height)}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  dict set ::eco_anchored [$inst getName] 1
+  [$bterm getNet] setDoNotTouch 1
+  return $inst
+}
+
 # A new scan flop on the clock leaf, reset and scan enable of a reference
 # flop of the same clock. It joins the scan chain after the reference.
 proc eco_flop {master name reference pins} {

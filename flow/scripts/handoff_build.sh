@@ -137,9 +137,11 @@ cp "$top_result/6_final.gds" "$out/dpm.gds"
 made_from dpm.gds "$top_result/6_final.gds"
 
 # Abstract and netlists. Each pin carries the antenna areas of the cells on
-# its net; the write data bits that the revision leaves unread (listed in its
-# sign-off configuration: the ECO revision reads bits 17:16) reach no cell
-# and carry none.
+# its net, less what the top's own metal there (its stub, pin_stubs.py,
+# within PIN_STUB_LIMITS) takes, as the partition's pins do; the write data
+# bits that the revision leaves unread (listed in its sign-off
+# configuration: the ECO revision reads bits 17:16) reach no cell, have no
+# metal but their pins, and carry none.
 ODB=$top_result/6_final.odb OUT=$out WORK=$logs $openroad "$scripts/handoff_abstract.tcl" \
   > "$logs/dpm_abstract.log" 2>&1 || { tail -5 "$logs/dpm_abstract.log"; fail "top abstract"; }
 case $revision in
@@ -154,9 +156,12 @@ with open(sys.argv[1], "rb") as f:
 print(" ".join(n for a in config.get("allow", []) if a.get("what") == "unread_input" for n in a["names"]))
 ' "$root/signoff/$config") || fail "unread inputs"
 [ -n "$unread" ] || fail "no unread inputs listed in signoff/$config"
-python3 "$scripts/pin_antenna.py" "$out/dpm.lef" "$logs/dpm.loads" "$cell_lef" --unread $unread || fail "top antenna areas"
+openroad -python -no_init -exit "$scripts/pin_stubs.py" "$top_result/6_final.odb" "$tech_lef" "$logs/dpm.stubs" \
+  ${PIN_STUB_LIMITS:?PIN_STUB_LIMITS unset} clk apb_pclk > "$logs/dpm_stubs.log" 2>&1 || { cat "$logs/dpm_stubs.log"; fail "top pin stubs"; }
+python3 "$scripts/pin_antenna.py" "$out/dpm.lef" "$logs/dpm.loads" "$cell_lef" \
+  --stubs "$tech_lef" "$logs/dpm.stubs" --unread $unread || fail "top antenna areas"
 python3 "$scripts/handoff_lef.py" "$out/dpm.lef" "$logs/dpm.pins" --obstructions met1,met2,met3,met4,met5 --edge-pins 10
-made_from dpm.lef "$top_result/6_final.odb" "$cell_lef"
+made_from dpm.lef "$top_result/6_final.odb" "$cell_lef" "$tech_lef"
 made_from dpm.v "$top_result/6_final.odb"
 made_from dpm.pg.v "$top_result/6_final.odb"
 

@@ -203,6 +203,13 @@ def main():
                     # sign-off configuration) reaches no cell: no areas
                     if words[1] != "INPUT" or gate != 0.0 or diff != 0.0:
                         raise SystemExit(f"pin_antenna: {pin} is listed as unread but reaches cells")
+                    # nor any metal of the level's own, which no area on a
+                    # pin without a gate could state
+                    if stubs is not None:
+                        if pin not in stubs:
+                            raise SystemExit(f"pin_antenna: pin {pin} has no entry in {stub_file}")
+                        if any(side > 0.0 for side in stubs[pin].values()):
+                            raise SystemExit(f"pin_antenna: unread pin {pin} has metal on its net, which no area can state")
                     skipped += 1
                     pin = None
                     continue

@@ -1,12 +1,14 @@
 # ------------------------------------------------------------------
 # pin_stubs.py
-# The partition's own metal on each pin's net, and its limits
+# A level's own metal on each pin's net, and its limits
 # ------------------------------------------------------------------
 #
 # openroad -python -no_init -exit pin_stubs.py ODB TECH.lef OUT MAX_DISTANCE MAX_WIRE CLOCK_PORT...
 #
 # Every signal port other than the clock ports named must reach exactly one cell
-# pin besides antenna diodes (its port buffer, pin_cells.tcl), that cell pin must lie within
+# pin besides antenna diodes (its port buffer: pin_cells.tcl in the
+# partition, global_place.tcl at the top), or none and no wire at all (an
+# input that the level leaves unread), that cell pin must lie within
 # MAX_DISTANCE um of the port's pin, and the net's wire inside the level
 # must be at most MAX_WIRE um. OUT gets one line a port: its name and the
 # side area (um2) of the level's metal on each routing layer of its net,
@@ -87,6 +89,7 @@ def main():
     worst_wire = (0.0, "")
     routed = 0
     checked = 0
+    unread = 0
     clocks_written = set()
     for bterm in block.getBTerms():
         net = bterm.getNet()
@@ -116,6 +119,12 @@ def main():
             continue
         # Antenna diodes aside, which the abstract states as diffusion
         iterms = [i for i in net.getITerms() if i.getInst().getMaster().getType() != "CORE_ANTENNACELL"]
+        if not iterms and not net.getITerms() and net.getWire() is None:
+            # An input that the level leaves unread: its pin alone, no
+            # metal of the level's own on its net (a line without layers)
+            unread += 1
+            lines.append(name + "\n")
+            continue
         if len(iterms) != 1:
             faults.append(f"{name}: {len(iterms)} cell pins on its net besides diodes, 1 expected")
             continue
@@ -158,7 +167,8 @@ def main():
     with open(out_path, "w") as out:
         out.writelines(lines)
     kind = "routed" if routed else "placed, wire estimated from the distance"
-    print(f"pin_stubs: {checked} ports and {len(clocks_written)} clock ports ({kind}); farthest cell {worst_distance[0]:.1f} um "
+    print(f"pin_stubs: {checked} ports, {unread} unread ports without metal and {len(clocks_written)} clock ports ({kind}); "
+          f"farthest cell {worst_distance[0]:.1f} um "
           f"({worst_distance[1]}), longest wire {worst_wire[0]:.1f} um ({worst_wire[1]})")
     if faults:
         for fault in faults:

@@ -68,6 +68,7 @@ floorplan-check: place
 	openroad -python -no_init -exit flow/scripts/check_scan.py $(TOP_RESULT)/3_3_place_gp.odb 16
 	tests/run_check_scan_fault.sh $(CHAN_RESULT)/3_place.odb 2
 	tests/pin_stubs_fault.sh $(CHAN_RESULT)/3_place.odb
+	tests/pin_stubs_fault.sh $(TOP_RESULT)/3_3_place_gp.odb clk apb_pclk
 	tests/check_supplies_fault.sh $(CHAN_RESULT)/2_4_floorplan_pdn.odb
 	tests/check_supplies_fault.sh $(TOP_RESULT)/2_4_floorplan_pdn.odb sky130_sram_2kbyte_1rw1r_32x512_8
 

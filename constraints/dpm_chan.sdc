@@ -43,9 +43,13 @@ set_timing_derate -early 0.95
 set_timing_derate -late  1.05
 
 # The timing views for the top are written with DPM_VIEW set, and without a
-# driving cell, which would otherwise add its delay to every arc
+# driving cell, which would otherwise add its delay to every arc. The hold
+# budget view's arrivals are read with DPM_VIEW=data: the driving cell on
+# every input but the clock, which the top drives itself.
 if {![info exists ::env(DPM_VIEW)]} {
   set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+} elseif {$::env(DPM_VIEW) eq "data"} {
+  set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [get_ports -filter "direction == input && name != clk" *]
 }
 set_load 0.050 [all_outputs]
 

@@ -15,10 +15,13 @@
 # and is earlier, which asks more of the top.
 #
 # SIDE min (fast corner, hold): for each input port and edge the earliest
-# arrival that the constraints assume, driving cell included as signed
-# off, and for each output and edge the earliest arrival that they allow.
-# With the driving cell left out an input's figure would be earlier by the
-# driver's delay, and the top could miss the budget by that much.
+# arrival that the constraints assume, at the port's load, the driving cell
+# included as signed off, and for each output and edge the earliest arrival
+# that they allow. With the driving cell left out an input's figure would
+# be earlier by the driver's delay, and the top could miss the budget by
+# that much. The clock port has none (DPM_VIEW=data), as in the views: the
+# top drives it, and with one the partition's clock would arrive 25 ps
+# later than at the top, which only adds to the figures.
 
 set side [expr {[info exists ::env(SIDE)] ? $::env(SIDE) : "max"}]
 if {$side ni {max min}} {
@@ -27,7 +30,7 @@ if {$side ni {max min}} {
 if {$side eq "max"} {
   set ::env(DPM_VIEW) 1
 } else {
-  unset -nocomplain ::env(DPM_VIEW)
+  set ::env(DPM_VIEW) data
 }
 set ::env(DPM_MODE) func
 set ::clock_tree_built 1

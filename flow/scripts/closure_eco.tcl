@@ -300,6 +300,8 @@ set ::env(SETUP_SLACK_MARGIN) 0.15
 set ::env(MATCH_CELL_FOOTPRINT) 0
 repair_timing_helper -setup
 repair_timing_helper -hold
+source [file join [file dirname [file normalize [info script]]] partition_hold.tcl]
+partition_hold::repair 0.05 0.15
 legalise
 check_placement -verbose
 

@@ -11,5 +11,10 @@ read_sdc $::env(DPM_SDC)
 estimate_parasitics -placement
 
 repair_timing_helper
+
+# Delay ahead of partition inputs under their hold budget, which the
+# repair above leaves (partition_hold.tcl)
+source [file join [file dirname [file normalize [info script]]] partition_hold.tcl]
+partition_hold::repair 0.05 0.15
 detailed_placement
 check_placement -verbose

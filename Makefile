@@ -34,7 +34,7 @@ TOP_RESULT  = $(TOP_WORK)/results/sky130hd/dpm/base
 .PHONY: all test bench model-test early floorplan-check gated-check model platform \
         chan-place chan-cts chan-abstract chan-finish top-synth top-floorplan top-place place \
         top-cts top-route top-finish top-closure closure-round channel-check chan-signoff top-signoff signoff release \
-        base-checks chan-release top-release chan-signoff-views triage triage-test antenna-test sram-hold \
+        base-checks chan-release top-release chan-signoff-views triage triage-test antenna-test budget-view-test sram-hold \
         floorplan-check clean
 
 all: place
@@ -44,7 +44,7 @@ all: place
 # ------------------------------------------------------------------
 
 # The CI test command
-test: bench eco-bench arb-check model-test early floorplan-check gated-check triage-test antenna-test
+test: bench eco-bench arb-check model-test early floorplan-check gated-check triage-test antenna-test budget-view-test
 
 # Before routing, the top's checks read the flow's own results, and the
 # partition's planning views in place of sign-off's (make chan-views)
@@ -335,6 +335,10 @@ triage-test:
 # Antenna areas of abstract pins (pin_antenna.py) on a small case
 antenna-test:
 	tests/pin_antenna_fault.sh
+
+# The partition's setup and hold budget views (budget_view.py) on a small case
+budget-view-test:
+	tests/budget_view_fault.sh
 
 include tb/gate/gate.mk
 include flow/flat.mk

@@ -32,13 +32,19 @@ import sys
 
 
 def main():
-    if len(sys.argv) == 7 and sys.argv[1] == "--hold":
-        hold_view(sys.argv[2], sys.argv[3], float(sys.argv[4]), float(sys.argv[5]), sys.argv[6])
+    usage = "usage: budget_view.py [--hold] LIBERTY ARRIVALS UNCERTAINTY DERATE OUT"
+    hold = sys.argv[1:2] == ["--hold"]
+    args = sys.argv[2:] if hold else sys.argv[1:]
+    if len(args) != 5:
+        raise SystemExit(usage)
+    try:
+        uncertainty, derate = float(args[2]), float(args[3])
+    except ValueError:
+        raise SystemExit(usage)
+    if hold:
+        hold_view(args[0], args[1], uncertainty, derate, args[4])
         return
-    if len(sys.argv) != 6:
-        raise SystemExit("usage: budget_view.py [--hold] LIBERTY ARRIVALS UNCERTAINTY DERATE OUT")
-    liberty, arrivals_path, uncertainty, derate, out = \
-        sys.argv[1], sys.argv[2], float(sys.argv[3]), float(sys.argv[4]), sys.argv[5]
+    liberty, arrivals_path, out = args[0], args[1], args[4]
     period = None
     arrivals = {}
     required = {}

@@ -88,6 +88,7 @@ if {$mode eq "shift"} {
   set_output_delay {*}$core_clock -min -0.2 $every_out
   set_input_delay  {*}$core_clock -min 0.1  $chain_in
   set_input_delay  {*}$core_clock -min -0.1 $formatter_in
+  set_input_delay  {*}$core_clock -min -0.1 $status_in
 
   # The core reset crosses the top's reset tree from its die pin
   set_input_delay  {*}$core_clock -max 16.5 [get_ports rst_n]
@@ -107,8 +108,12 @@ if {$mode eq "shift"} {
   # Status paths end at the ring clock gate, which the partition's timing view
   # leaves out, so only this budget protects them. It also covers the late and
   # early derates on the top's clock tree ahead of the partition pin (0.13 ns).
+  # Their run from the die pin is short, so the top has little room on either
+  # side (R029: setup +0.215 ns, hold +0.040 ns flat), while the partition's
+  # own hold slack from them is 0.41 ns at 0 ns: the minimum is -0.1 ns, as
+  # for the formatter inputs.
   set_input_delay  {*}$core_clock -max 6.6  $status_in
-  set_input_delay  {*}$core_clock -min 0.0  $status_in
+  set_input_delay  {*}$core_clock -min -0.1 $status_in
 
   # Every other output leaves a register; the top takes the rest of the cycle
   set_output_delay {*}$core_clock -max 10.9 $register_out

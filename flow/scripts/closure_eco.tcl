@@ -202,6 +202,11 @@ foreach port [all_outputs] {
     continue
   }
   set bterm  [$block findBTerm [get_full_name $port]]
+  if {[[$bterm getNet] isDoNotTouch]} {
+    # The port's buffer sits beside its pin on a held net (global_place.tcl)
+    puts "closure_eco: [get_full_name $port] over the slew limit on its held port net, left to sign-off"
+    continue
+  }
   set driver ""
   foreach iterm [[$bterm getNet] getITerms] {
     if {[$iterm isOutputSignal]} {

@@ -194,6 +194,54 @@ puts "closure_eco: [dict size $upsized] cells upsized on paths under [format %.2
 # Sign-off's parasitics are exact, so the margins are smaller than the flow's
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 
+# An SRAM output's net can end over the macro's capacitance limit once
+# routed, and repair_design cannot mend it, since the macro cannot be sized:
+# in R030's routed top dout0[11] of bank 3 drove 117 um of wire to its wire
+# buffer, 29.35 fF against 27.56 (sign-off's electrical check), and the
+# round's repair_design only resized the buffer. Each SRAM output over 90% of
+# the least limit in the macro's Liberty (slow corner's parasitics) gets a
+# buf_4 beside its pin, which takes the net's wire and loads.
+set sram_limit ""
+foreach lib $::env(ADDITIONAL_LIBS) {
+  if {![string match *sky130_sram_2kbyte_1rw1r_32x512_8* [file tail $lib]]} {
+    continue
+  }
+  set handle [open $lib]
+  foreach {match value} [regexp -all -inline {max_capacitance\s*:\s*([0-9.eE+-]+)} [read $handle]] {
+    if {$sram_limit eq "" || $value < $sram_limit} {
+      set sram_limit $value
+    }
+  }
+  close $handle
+}
+if {$sram_limit eq ""} {
+  error "closure_eco: no max_capacitance in the SRAM's Liberty among ADDITIONAL_LIBS"
+}
+set sram_buffers 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sky130_sram_2kbyte_1rw1r_32x512_8"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set sta_net [get_nets [string map {\\[ ? \\] ? [ ? ] ?} [$net getName]]]
+    set load [$sta_net capacitance [sta::cmd_scene] max]
+    if {$load < 0.9 * $sram_limit * 1e-12} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net $sta_net \
+      -location [list [$block dbuToMicrons $x] [$block dbuToMicrons $y]] -buffer_name sram_out_buffer
+    puts [format "closure_eco: buffer beside %s/%s, %.2f fF of %.2f" [$inst getName] [[$iterm getMTerm] getName] \
+      [expr {$load * 1e15}] [expr {$sram_limit * 1e3}]]
+    incr sram_buffers
+  }
+}
+puts "closure_eco: $sram_buffers SRAM outputs over 90% of their capacitance limit buffered"
+
 # repair_design leaves output ports over the slew limit (scan_out[11] in
 # R012, 1.62 ns at 2.3 mm from its driver); each gets a repeater halfway
 set port_slew [expr {0.9 * 1.5}]

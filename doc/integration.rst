@@ -475,8 +475,19 @@ The views of release 1.1 were made by ``make handoff`` on R027's build, as
 the last step of ``make release``; both folders passed their check (R021's
 were made from release 1.0's build). Each folder's manifest names its source commit and run. The
 Liberty views are written in func mode. Each pin of the top's LEF carries the
-antenna gate and diffusion areas of the cells on its net; the 28 write data
-bits apb_pwdata[31:4], which the block leaves unread, carry none. The top's GDS holds both partition copies, but
+antenna gate and diffusion areas of the cells on its net, less what the top's
+own metal on that net takes: in the merged layout that metal belongs to the
+chip's net, and the LEF states no metal area. An input states its cells' gate
+area less the metal's side area over the lowest ratio that the rule allows on
+a net that a cell drives, on each layer; an output states the diffusion area
+at which the rule allows its drivers' ratio less the metal's side area over
+the smallest gate area of a cell input. A chip net that the chip's antenna
+check and repair keep under the ratio with these areas so stays under it with
+the top's metal. The first cell on each pin's net lies within 50 um of the pin,
+with at most 50 um of wire (``make pin-stubs``). The write data bits that a
+revision leaves unread (apb_pwdata[31:4] in the base, [31:18] and [15:4] in
+the ECO revision) reach no cell, have no metal but their pins, and carry no
+areas; a chip net into one of them should hold its own ratio without them. The top's GDS holds both partition copies, but
 its netlist and SPEF treat each copy as a macro. A flat timing or gate-level
 simulation of the block therefore reads the partition's netlist and SPEF for
 both u_chan0 and u_chan1, as flow/scripts/flat_load.tcl does.
@@ -495,11 +506,12 @@ write_timing_model for an ideal edge and without the derates, are used only to
 build the top; timed through them, the top's sign-off was optimistic by up to
 0.56 ns at a partition pin, and by 0.73 ns on channel 1's grant in an ECO
 revision (run R023). The top's flow, its repair round and the ECO rounds time
-setup through a budget view instead, the flow's slow view with each input's
-setup arc and each clock-to-output delay set from the partition's port
-budgets (flow/scripts/budget_view.py). Their repair therefore holds every
-partition pin to its budget, which ``make budget-check`` confirms flat on the
-routed design (run R026).
+the partition through two budget views instead: the flow's slow view with each
+input's setup arc and each clock-to-output delay set from the partition's
+setup budgets, and its fast view with each input's hold arc and each
+clock-to-output delay set from the hold budgets (flow/scripts/budget_view.py).
+Their repair therefore holds every partition pin to its budget in setup and
+hold, which ``make budget-check`` measures flat on the routed design.
 
 ``make view-compare`` times every partition pin of both copies through the
 views and flat, setup at ss_100C_1v60 and hold at ff_n40C_1v95. On R022's base

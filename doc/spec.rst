@@ -860,9 +860,13 @@ estimated at 5.0 ns. Minimum input delays are 0 ns except that of scan_in, which
 is 0.1 ns in both modes: the top's port buffer ahead of the partition pin takes
 at least that at the fast corner. With 0 ns, hold repair put 1.3 ns (slow
 corner) of delay cells on each chain input, more than the functional path from
-the die pin has left. The formatter inputs carry -0.1 ns, and every output a
-minimum output delay of -0.2 ns, so that it holds its value 0.2 ns past the
-partition's mean clock. The top's light loads on the output buffers and its
+the die pin has left. The formatter and status inputs carry -0.1 ns, and every
+output a minimum output delay of -0.2 ns, so that it holds its value 0.2 ns
+past the partition's mean clock. The status inputs' run from the die pin is
+short, which leaves the top little room on either side (run R029: setup
++0.215 ns, hold +0.040 ns flat), while the partition's own hold slack from them
+was 0.41 ns (stat_error) and 0.68 ns (stat_valid) at 0 ns, measured on the
+partition built for run R030 before the change. The top's light loads on the output buffers and its
 capturing registers, clocked up to 0.05 ns after the partition's mean, needed
 up to 0.14 ns more than 0 ns (run R023).
 
@@ -880,19 +884,37 @@ both partition copies compares the arrival at an input, or the time that the
 top needs after an output, with what these constraints allow, counted from the
 copy's mean register clock arrival as the partition counts it. It fails on any
 pin that the top uses beyond its budget. The top's flow, its repair round and
-the ECO rounds (section 12.1) time the partition's setup by a budget view, the
-partition's slow view whose input setup arcs and clock-to-output delays state
-these budgets, so that their repair holds them too. Through the partition's
-own view, the top's repair saw only the slack left inside the partition, and
-the top of run R025 took 0.43 ns more after channel 1's lane_req_bank[1] than
-its budget allows while its own timing passed.
+the ECO rounds (section 12.1) time the partition through two budget views
+(flow/scripts/budget_view.py), so that their repair holds these budgets too.
+In the slow view each input's setup arc is the period less the uncertainty and
+the latest arrival that these constraints assume, and each clock-to-output
+delay at least the latest that the output delay allows, over the late derate.
+In the fast view each input's hold arc is at least the earliest arrival that
+they assume, the driving cell of the data inputs included as signed off, less
+the hold uncertainty, and each clock-to-output delay at most the earliest that
+the minimum output delay allows, over the early derate. Both count from the
+partition's clock pin. The top's late clock at that pin and the partition's
+own tree, timed alone, make the fast view ask more of the top than the budget
+check does: on run R031's base, 12 to 108 ps more at each input, 33 ps at
+the median. Through the partition's own views the top's repair
+saw only the slack left inside the partition: the top of run R025 took
+0.43 ns more after channel 1's lane_req_bank[1] than its budget allows, and
+that of run R029 delivered channel 1's scan_in[0] 7 ps before its budget,
+while its own timing passed. The top's hold repair does not mend a partition
+input under its hold budget: its one delay cell kind takes 1.42 ns at the slow
+corner ahead of a chain input with 0.84 ns of setup slack, so it leaves the
+pin. The flow and the repair round therefore put delay cells ahead of each
+partition input under 0.05 ns of hold slack through the fast view, the
+fastest kind that brings it there while its setup slack keeps 0.15 ns
+(flow/scripts/partition_hold.tcl).
 
-These budgets, the budget check and the budget view are what release 1.1
-changes in this section from the first release. In run R028 every pin of both
-copies keeps its budget on the base and on the ECO revision, in both modes and
-at both corners; the closest are the status inputs' setup (+0.182 ns at
-channel 0's stat_valid) and the shift-mode hold of channel 1's scan_in[1]
-(+0.001 ns on the base, +0.002 ns on the ECO revision).
+These budgets, the budget check and the setup budget view are what release
+1.1 changes in this section from the first release; the hold budget view came
+after it, with the delay cells ahead of partition inputs and the status inputs'
+minimum input delay. In run R031 every pin of both copies keeps its budget on the base
+and on the ECO revision, in both modes and at both corners; the closest are
+the setup of channel 1's rx_data[9] (+0.028 ns) and the hold of channel 1's
+scan_in[1] (+0.112 ns), on both revisions.
 
 9.5 Crossings and exceptions
 ----------------------------
@@ -1007,7 +1029,17 @@ South  28    scan_en, scan chains 4 to 15, test_mode,      Over c3'
 After global placement each port's buffer is moved to the core edge beside its
 pin, so that the board's driver sees only the pin's own wire, and a delay cell
 chosen as a port buffer becomes buf_4. Repair then sizes the buffer for the
-run to the logic, and hold repair adds delay only where hold needs it.
+run to the logic, and hold repair adds delay only where hold needs it. The
+repair buffer at the head of the test_mode net moves beside its pin too, and
+each port's net is then held (dont_touch), so that no later repair puts a cell
+between a pin and its first cell; ECO B places its two write data input
+buffers beside their pins in the same way. A chip sees the top only through
+its LEF, and in the chip's layout the top's metal on a pin's net belongs to the
+chip's net, as the partition's does at the top (section 10.3). The top's pins
+are therefore held to the partition's limits (at most 50 um from pin to cell
+and 50 um of wire; an unread input has no metal but its pin), and the top's
+LEF states each stub in its antenna areas in the same way
+(flow/scripts/pin_stubs.py, pin_antenna.py).
 
 10.5 Channel tracks
 -------------------

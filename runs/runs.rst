@@ -83,6 +83,11 @@ R029  dpm_chan                    GDS, SIGNOFF PASS     +0.21     0          +0.
 R029  dpm (repair round)          GDS, SIGNOFF PASS     +0.12     0          +0.13      0         0      309,629
 R029  dpm_eco_a (ECO A alone)     GDS, partial check    --        --         --         --        --     310,650
 R029  dpm_eco                     GDS, SIGNOFF PASS     +0.11     0          +0.13      --        0      311,100
+R030  dpm_chan                    GDS, SIGNOFF PASS     +0.22     0          +0.04      0         0      97,580
+R030  dpm (repair round)          GDS, sign-off failed  +0.15     0          +0.05      0         0      311,090
+R031  dpm (repair round)          GDS, SIGNOFF PASS     +0.15     0          +0.05      0         0      311,100
+R031  dpm_eco_a (ECO A alone)     GDS, partial check    --        --         --         --        --     312,150
+R031  dpm_eco                     GDS, SIGNOFF PASS     +0.15     0          +0.05      --        0      312,680
 ====  ==========================  ====================  ========  =========  =========  ========  =====  ===========
 
 A dash means the stage that gives the figure was not reached. R004's partition
@@ -115,7 +120,7 @@ ECO A and ECO B as rounds of their own, stage by stage in one build; ECO A's
 row is its check of logic, placement, bench and goals only. R021 is the release run:
 ``make release`` from a clean clone through its ``make signoff`` part, with
 the release bars run by hand on its build; its base is identical to R020's.
-R022 is ``make release`` as one command from a clean clone, release bars included; its databases are identical to R021's. R023 measured R022's databases only (no row). R024's ECO revision was built on R022's base; (1) its sign-off failed lvs, levels and record only because the development build's partition GDS postdates the partition's sign-off. R025 rebuilt the base with the new partition budgets at THREADS=6; (2) its top failed sign-off's antenna check on one net; its worst removal check is +0.01 ns. R026 rebuilt both levels with the top timed through the partition's budget view (partition at THREADS=6, the rest at THREADS=8), outside a release run and without --record; (3) its ECO revision's sign-off passed 31 checks and failed only record, because the development copy's runs/signoff.csv held the figures of an earlier run of that level in the same copy, which had stopped for want of its databases; a run with --record writes them. R027 is ``make release`` of release 1.1 as one command from a clean clone at THREADS=8, release bars and hand-off included; its databases are identical to R026's, and its figures are its own recorded runs'. Release 1.0 is commit f4fe75f, signed off by R022; release 1.1 is commit d5b0b3d, signed off by R027. R028 lays both levels out again after the RTL change of commit e8ef79f (see RTL freeze), stage by stage in a clean clone (its record gives the steps and commits); it is no release run, and its rows are its recorded sign-off runs. R029 lays both levels out again with the partition's ports changed (its record gives the steps); its first partition build failed sign-off setup and was rebuilt from the clock tree, and its rows but that one are its recorded sign-off runs. R006 and R007 were stopped after the third routing pass, too early
+R022 is ``make release`` as one command from a clean clone, release bars included; its databases are identical to R021's. R023 measured R022's databases only (no row). R024's ECO revision was built on R022's base; (1) its sign-off failed lvs, levels and record only because the development build's partition GDS postdates the partition's sign-off. R025 rebuilt the base with the new partition budgets at THREADS=6; (2) its top failed sign-off's antenna check on one net; its worst removal check is +0.01 ns. R026 rebuilt both levels with the top timed through the partition's budget view (partition at THREADS=6, the rest at THREADS=8), outside a release run and without --record; (3) its ECO revision's sign-off passed 31 checks and failed only record, because the development copy's runs/signoff.csv held the figures of an earlier run of that level in the same copy, which had stopped for want of its databases; a run with --record writes them. R027 is ``make release`` of release 1.1 as one command from a clean clone at THREADS=8, release bars and hand-off included; its databases are identical to R026's, and its figures are its own recorded runs'. Release 1.0 is commit f4fe75f, signed off by R022; release 1.1 is commit d5b0b3d, signed off by R027. R028 lays both levels out again after the RTL change of commit e8ef79f (see RTL freeze), stage by stage in a clean clone (its record gives the steps and commits); it is no release run, and its rows are its recorded sign-off runs. R029 lays both levels out again with the partition's ports changed (its record gives the steps); its first partition build failed sign-off setup and was rebuilt from the clock tree, and its rows but that one are its recorded sign-off runs. R030 lays both levels out again with the hold budget view and the top's pin stubs held, as make signoff; its top failed sign-off's electrical check on one SRAM output, and it was stopped in the ECO rounds. R031 runs make signoff's steps from the top's repair round on again, one recipe at a time, on R030's partition and routed top (not one make signoff run); its rows are its recorded sign-off runs, and its flow row is sign-off's slack check of R030's routed top before the round. R006 and R007 were stopped after the third routing pass, too early
 (R006 says why). R003's partition
 figures after its tree are the flow's report from before its post-tree repair
 (the repair did not exist yet); R003 explains them.
@@ -172,6 +177,10 @@ R028 ECO         +0.03        0            +0.11        --           0          
 R029 flow        -0.06        --           +0.10        0            --           --            --
 R029 round       +0.12        0            +0.13        0            0            0             309,629
 R029 ECO         +0.11        0            +0.13        --           0            0             311,100
+R030 round       +0.15        0            +0.05        0            0            0             311,090
+R031 flow        +0.01        --           +0.05        0            --           --            --
+R031 round       +0.15        0            +0.05        0            0            0             311,100
+R031 ECO         +0.15        0            +0.05        --           0            0             312,680
 ===============  ===========  ===========  ===========  ===========  ===========  ============  ===========
 
 Setup and TNS (func mode, ss_100C_1v60), hold (ff_n40C_1v95), DRC markers and area (cells of the top
@@ -227,3 +236,8 @@ The steps were as follows:
 - R029 rebuilt both levels with each partition port's buffer beside its pin and the pins' stubs stated
   in the abstract's antenna areas; its partition needed a setup margin of 0.25 ns, its top's repair
   round took -0.056 ns to +0.122 ns, and the hold budget of u_chan1/scan_in[0] is missed by 7 ps.
+- R030 timed the partition's hold through a fast budget view, put delay cells ahead of partition inputs
+  under their hold budget, gave the status inputs a -0.1 ns minimum and held the top's pin stubs; every
+  partition pin kept its budget, but one SRAM output ended over its capacitance limit after routing.
+- R031 buffered that SRAM output in the repair round; every level gives SIGNOFF PASS and every own
+  check of both revisions passes, in steps run one at a time on R030's build.

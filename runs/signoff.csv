@@ -12,19 +12,19 @@ dpm,bench_load_start_ns,15914.1
 dpm,bench_selftest_boundary_offset,5
 dpm,bench_selftest_cycles,7174
 dpm,bench_track_depth,16
-dpm,cell_area_um2,309629
+dpm,cell_area_um2,311102
 dpm,core_area_um2,6.12551e+06
 dpm,die_area_um2,6.23657e+06
 dpm,excepted_endpoints,192
 dpm,exceptions,10
-dpm,hold_slack_ns,0.132069
+dpm,hold_slack_ns,0.052711
 dpm,max_delays_ns,30
 dpm,period_ns,13.333
-dpm,power_mw,97.7124
-dpm,setup_slack_ns,0.122361
+dpm,power_mw,97.9309
+dpm,setup_slack_ns,0.153871
 dpm,synth_cells,22861
 dpm,timed_endpoints,27354
-dpm,wire_length_um,2.76867e+06
+dpm,wire_length_um,2.8248e+06
 dpm_chan,bench_apb_access_ns,275
 dpm_chan,bench_ch0_inbound_peak,1
 dpm_chan,bench_ch1_inbound_peak,1
@@ -38,18 +38,18 @@ dpm_chan,bench_load_start_ns,15914.1
 dpm_chan,bench_selftest_boundary_offset,5
 dpm_chan,bench_selftest_cycles,7174
 dpm_chan,bench_track_depth,16
-dpm_chan,cell_area_um2,97603.6
+dpm_chan,cell_area_um2,97579.8
 dpm_chan,core_area_um2,162151
 dpm_chan,die_area_um2,169893
 dpm_chan,excepted_endpoints,0
 dpm_chan,exceptions,2
-dpm_chan,hold_slack_ns,0.053349
+dpm_chan,hold_slack_ns,0.036499
 dpm_chan,period_ns,13.333
-dpm_chan,power_mw,6.38068
-dpm_chan,setup_slack_ns,0.211156
+dpm_chan,power_mw,6.39679
+dpm_chan,setup_slack_ns,0.215732
 dpm_chan,synth_cells,8546
 dpm_chan,timed_endpoints,10122
-dpm_chan,wire_length_um,328818
+dpm_chan,wire_length_um,328794
 dpm_eco,bench_apb_access_ns,275
 dpm_eco,bench_ch0_inbound_peak,1
 dpm_eco,bench_ch1_inbound_peak,1
@@ -63,20 +63,20 @@ dpm_eco,bench_load_start_ns,15914.1
 dpm_eco,bench_selftest_boundary_offset,4
 dpm_eco,bench_selftest_cycles,7174
 dpm_eco,bench_track_depth,16
-dpm_eco,cell_area_um2,311100
+dpm_eco,cell_area_um2,312677
 dpm_eco,core_area_um2,6.12551e+06
 dpm_eco,die_area_um2,6.23657e+06
 dpm_eco,excepted_endpoints,216
 dpm_eco,exceptions,10
-dpm_eco,hold_slack_ns,0.126123
+dpm_eco,hold_slack_ns,0.052651
 dpm_eco,max_delays_ns,30
 dpm_eco,moved_share,0
 dpm_eco,period_ns,13.333
-dpm_eco,power_mw,97.8042
-dpm_eco,setup_slack_ns,0.105704
+dpm_eco,power_mw,98.0292
+dpm_eco,setup_slack_ns,0.153436
 dpm_eco,synth_cells,22950
 dpm_eco,timed_endpoints,27426
-dpm_eco,wire_length_um,2.78691e+06
+dpm_eco,wire_length_um,2.84401e+06
 dpm_eco_a,bench_apb_access_ns,275
 dpm_eco_a,bench_ch0_inbound_peak,1
 dpm_eco_a,bench_ch1_inbound_peak,1
@@ -90,8 +90,8 @@ dpm_eco_a,bench_load_start_ns,15914.1
 dpm_eco_a,bench_selftest_boundary_offset,5
 dpm_eco_a,bench_selftest_cycles,7174
 dpm_eco_a,bench_track_depth,16
-dpm_eco_a,cell_area_um2,310647
+dpm_eco_a,cell_area_um2,312149
 dpm_eco_a,core_area_um2,6.12551e+06
 dpm_eco_a,die_area_um2,6.23657e+06
-dpm_eco_a,moved_share,0.0256904
+dpm_eco_a,moved_share,0.0545536
 dpm_eco_a,synth_cells,22856
